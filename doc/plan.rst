@@ -1,0 +1,619 @@
+Larvikite-IOMMU specification
+=============================
+
+Larvikite-IOMMU translates the I/O virtual addresses of every DMA master of
+the SoC into 40-bit physical addresses and attaches a stash target and a
+cache-level hint. A request enters on the west edge, is checked against the
+window of its stream, looks up a 4-way translation cache and leaves on the
+east edge toward the coherency fabric. Misses wait in a miss buffer while up
+to eight two-level table walks run over an AXI4 read master on the north
+edge, in the memory-fabric clock domain. Configuration packets share the
+request port and complete on the egress port.
+
+The block is one flat hardened level, ``iommu``, closed in ASAP7 at 850 MHz at
+the SS corner (0.63 V, 100 C) with 12 SRAM macros. This page is the
+specification: formats, the pipeline cycle by cycle, the miss buffer and its
+ordering rules, the walker and the clock-domain crossing, resets, and the
+floorplan and clocking. Ports and registers are tabulated in
+:doc:`interface`. What chip integration must provide is in
+:doc:`integration`.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========  ==============================  =====================================
+Name           Kind        Rate                            Domain
+=============  ==========  ==============================  =====================================
+core_clk       clock       850 MHz (1.176 ns); 100 MHz     everything but the fabric half
+                           in shift
+fabric_clk     clock       800 MHz (1.25 ns); 100 MHz      fabric half of the walk master
+                           in shift
+core_rst_n     reset       active low                      asserted asynchronously, released
+                                                           through ``reset_sync`` in core_clk
+fabric_rst_n   reset       active low                      the same in fabric_clk
+=============  ==========  ==============================  =====================================
+
+The two clocks are asynchronous. The functional mode ``func`` holds
+``scan_en`` and ``test_mode`` at 0. The shift mode ``shift`` holds both at 1
+and runs both clocks at 100 MHz. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps in both modes.
+
+Every register except the synchronizer stages and the reset synchronizers is
+a scan flop. ASAP7 has no scan flop with an asynchronous reset, so all logic
+resets synchronously from the synchronized reset of its domain. With
+``test_mode`` high the reset synchronizers pass the reset pin straight
+through, so that scan controls every reset.
+
+Parameters
+----------
+
+=============  =======  =========================================================
+Name           Value    Meaning
+=============  =======  =========================================================
+MISS_ENTRIES   16       miss-buffer entries (12 to 20 accepted)
+WALK_SLOTS     8        concurrent table walks, fixed (ARID is the slot number)
+SCAN_CHAINS    24       width of ``scan_in`` and ``scan_out``
+=============  =======  =========================================================
+
+Formats
+-------
+
+Request kinds
+~~~~~~~~~~~~~
+
+``req_kind`` selects a translation (0), a configuration write (1), a
+configuration read (2) or an invalidation (3). Kinds 1 to 3 are called
+configuration packets below. ``req_len`` is the byte count minus one.
+
+For a configuration read or write, ``req_addr[5:3]`` selects the register and
+``req_stream`` the stream. For an invalidation, ``req_data[1:0]`` gives the
+scope: 0 by page (``req_stream`` and ``req_addr[47:12]``), 1 by stream, 2 or 3
+all.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ============  ===========================================================
+Index  Name          Access
+=====  ============  ===========================================================
+0      DESC_LO       stream's descriptor low word (SRAM)
+1      DESC_HI       stream's descriptor high word (SRAM)
+2-5    SUBWIN0-3     stream's sub-window words (SRAM)
+6      FAULT_STATUS  fault record; any write clears it
+7      FAULT_ADDR    faulting address; writes are ignored
+=====  ============  ===========================================================
+
+A write of DESC_LO clears the stream's descriptor valid bit and its four
+sub-window mask bits. A write of SUBWINk sets mask bit k. A write of DESC_HI
+sets the valid bit. Software therefore writes the low word, then the
+sub-windows, then the high word. Every write of DESC_LO or DESC_HI also
+clears all 256 valid bits of the pointer cache, because a new table root must
+not be reached through a level-one pointer cached under the old one.
+
+FAULT_STATUS holds valid in bit 0, overflow in bit 1, the cause in bits 4:2
+and the stream in bits 15:8. FAULT_ADDR holds the faulting VA in bits 47:0.
+Other bits read as zero. Any write of FAULT_STATUS clears the whole record,
+and registers 6 and 7 ignore ``req_stream``.
+
+The SRAMs are not reset. A read of a word that was never written since power-up
+returns undefined data.
+
+Descriptor low word
+~~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ==================================================
+Bits     Field            Meaning
+=======  ===============  ==================================================
+0        key              stream key (0 or 1)
+6:1      size             log2 of the window size; 14 to 40 legal
+11:7     reserved
+47:12    base             window base, VA[47:12], aligned to the size
+55:48    stash            stash target
+57:56    cache            cache-level hint
+63:58    reserved
+=======  ===============  ==================================================
+
+Descriptor high word
+~~~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ==================================================
+Bits     Field            Meaning
+=======  ===============  ==================================================
+27:0     translated base  PA[39:12] of the window's linear mapping
+55:28    table root       PA[39:12] of the level-one table
+62:56    reserved
+63       strict           spare, reserved in the base revision (strict
+                          ordering of reads, taken by the late change)
+=======  ===============  ==================================================
+
+Sub-window word
+~~~~~~~~~~~~~~~
+
+=======  ===============  ==================================================
+Bits     Field            Meaning
+=======  ===============  ==================================================
+0        enable
+1        paged            0 linear, 1 translated by table walk
+3:2      key              page key of a linear sub-window
+63:4     reserved
+=======  ===============  ==================================================
+
+The window is ``[base, base + 2^size)`` and holds four equal sub-windows;
+sub-window ``k = VA[size-1:size-2]``. A linear sub-window maps
+``PA[39:12] = translated_base | (VA[39:12] & M)`` where ``M`` keeps the bits
+below ``size``, and ``PA[11:0] = VA[11:0]``. Because the translated base is
+aligned to the window, the OR is the sum, and no adder sits in the hit path.
+
+Page tables
+~~~~~~~~~~~
+
+A paged sub-window translates through two levels of 512 eight-byte entries.
+The level-one index is ``VA[29:21]`` and the level-two index ``VA[20:12]``;
+a paged window larger than 1 GB aliases in the tables (not in the cache,
+whose tag is the whole page number).
+
+=========  =======  ====================================================
+Entry      Bits     Field
+=========  =======  ====================================================
+level one  0        valid
+           39:12    PA[39:12] of the level-two table
+level two  0        valid
+           39:12    physical page number, PA[39:12]
+           41:40    page key
+           43:42    cache-level hint
+           44       cache-level override (1: take 43:42, 0: descriptor's)
+           52:45    stash target
+           53       stash override (1: take 52:45, 0: descriptor's)
+=========  =======  ====================================================
+
+The level-one entry address is ``{root, VA[29:21], 3'b000}`` and the
+level-two entry address ``{level_one[39:12], VA[20:12], 3'b000}``. Other
+bits are ignored.
+
+Translation cache entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Set index ``VA[19:12] ^ stream``. The 128-bit word is:
+
+=======  ==========================================
+Bits     Field
+=======  ==========================================
+7:0      stream
+43:8     page number, VA[47:12]
+71:44    physical page number, PA[39:12]
+79:72    stash target (merged)
+81:80    cache-level hint (merged)
+83:82    page key
+127:84   zero
+=======  ==========================================
+
+The attributes are merged when the walk completes, with the descriptor's
+stash target and cache level as they were when the miss reached ORD.
+
+Pointer cache entry
+~~~~~~~~~~~~~~~~~~~
+
+Two ways of 128 sets, set index ``VA[27:21] ^ stream[6:0]``. The word holds
+the tag ``{stream, VA[29:21]}`` in bits 16:0 and the level-two table's
+PA[39:12] in bits 44:17; bits 63:45 are zero. Valid bits and one LRU bit per
+set are flops. Two walks under one level-one entry that both miss can fill
+both ways with the same tag; a lookup that matches both ways takes way 0.
+Lookup hits and fills point the LRU bit away from the way they used.
+
+Key check
+~~~~~~~~~
+
+The stream key is one bit and the page key two, in the System/370-style
+scheme of "IBM RT Personal Computer Technology", article "The IBM RT PC ROMP
+and Memory Management Unit Architecture", section "Memory Protection". A DMA
+read counts as a load and a DMA write as a store.
+
+========  ================  ===========  ============
+Page key  Page              Stream key   Allowed
+========  ================  ===========  ============
+00        key 0 protected   0 / 1        rw / none
+01        key 0 read/write  0 / 1        rw / read
+10        public            0 / 1        rw / rw
+11        public read-only  0 / 1        read / read
+========  ================  ===========  ============
+
+Fault causes
+~~~~~~~~~~~~
+
+=====  ================================  =====================================
+Code   Cause                             Found
+=====  ================================  =====================================
+1      outside the window                descriptor invalid, size illegal or
+                                         VA beyond the window
+2      sub-window disabled               enable clear or mask bit clear
+3      crosses a 4 KB page               ``VA[11:0] + len > 4095``
+4      key forbids the access            cache hit, walk result or linear
+5      walk found an invalid entry       level one or level two
+6      walk got an AXI error             SLVERR or DECERR at either level
+7      walk aborted                      fabric side not running
+=====  ================================  =====================================
+
+Causes 1, 2 and 3 are checked in that priority before anything else. For a
+paged sub-window a walk fault (5 to 7) comes next, then the key (4). Faults
+are never cached.
+
+Egress fields
+~~~~~~~~~~~~~
+
+==============  ==================  ==================  ======================
+Field           Translated (0)      Faulted (1)         Configuration (2)
+==============  ==================  ==================  ======================
+egr_status      0                   cause               0
+egr_addr        PA                  VA[39:0]            req_addr[39:0]
+egr_stash       stash target        0                   0
+egr_cache       cache-level hint    0                   0
+egr_data        0                   {16'b0, VA}         read data, else 0
+==============  ==================  ==================  ======================
+
+``egr_stream``, ``egr_write``, ``egr_len`` and ``egr_ordered`` echo the
+request in every kind. Stash and cache come from the descriptor for a linear
+sub-window and from the merged cache entry or walk result for a paged one.
+
+Hit pipeline
+------------
+
+=====================  ======  =================================================
+Register loaded at     Stage   Work in the cycle before the edge
+=====================  ======  =================================================
+edge 0 (skid)          IN      request accepted from the port
+edge 1 (``rd``)        RD      op select, SRAM addresses and enables
+edge 2 (``cmp``)       CMP     window, sub-window and length checks, tag compare
+edge 3 (``sel``)       SEL     way select, key check, PA, attributes, faults
+edge 4 (egress/miss)   ORD     ordering loop; write egress buffer or miss buffer
+=====================  ======  =================================================
+
+A hit accepted at edge 0 is written to the egress buffer at edge 4, so
+``egr_valid`` is high in the cycle after edge 4, and with ``egr_ready`` high
+the transfer completes at edge 5: five cycles, inside the bound of six.
+
+Intake
+~~~~~~
+
+The intake is a two-entry skid FIFO whose storage flops load straight from
+the port. ``req_ready`` is a flop, ``ready <= (entries after this edge) < 2``.
+``req_ready``, ``egr_valid``, ``walk_arvalid`` and ``walk_rready`` are flops
+AND-ed with the reset pin of their domain and with the output of its reset
+synchronizer. The second term matters for a reset pulse that ends before the
+next edge: the synchronizer output is still low at that edge, which clears
+the logic, so no transfer may complete there. The head of the skid is the IN
+stage.
+
+Op select
+~~~~~~~~~
+
+In every cycle in which ``hold`` is low, one op may enter ``rd``, chosen in
+this priority:
+
+1. a fill: the lowest walk slot with a pending fill;
+2. a replay: the oldest miss-buffer entry in state READY (age matrix);
+3. the skid head:
+
+   - a translation issues while no configuration op is in ``rd``, ``cmp`` or
+     ``sel``, and while the new translations in ``rd``, ``cmp`` and ``sel``
+     are fewer than the registered count of free miss-buffer entries
+     (credits);
+   - a configuration packet issues when ``rd``, ``cmp`` and ``sel`` hold no op,
+     the miss buffer is empty, every walk slot is idle and no fill is
+     pending. A sweep then issues its 256 steps on consecutive free cycles
+     (sets 0 to 255), and the skid head is removed when its last op issues.
+
+A replay changes its entry from READY to REPLAY at the edge at which it enters
+``rd``. While ``hold`` is high nothing issues and ``rd``, ``cmp`` and ``sel``
+keep their contents.
+
+SRAM access
+~~~~~~~~~~~
+
+Every SRAM access belongs to the op that enters ``rd`` at that edge. All
+enables are low in a cycle in which nothing issues, including every cycle with
+``hold`` high, and a macro's ``rd_out`` then keeps its last value.
+
+======================  =======================================================
+Op                      Macros
+======================  =======================================================
+translation, replay     read all ten lookup macros (descriptor and sub-windows
+                        at the stream, ways at the set)
+fill                    write the victim way at the set
+configuration write     write the addressed word (registers 0 to 5)
+configuration read      read the addressed word (registers 0 to 5)
+invalidation (page,     read the four ways at the set
+sweep step)
+======================  =======================================================
+
+The fill's victim is chosen at issue: the lowest invalid way of the set, else
+the pseudo-LRU way. Its valid bit is set and the pseudo-LRU state points away
+from it at the same edge. The pseudo-LRU state is three bits per set
+(``b0``: 0 victim among ways 0 and 1, 1 among 2 and 3; ``b1``: 0 way 0,
+1 way 1; ``b2``: 0 way 2, 1 way 3). A touch of way ``w`` sets the bits to
+point away from it. Hits touch at the edge at which they enter ``sel``. When
+a fill and a hit touch the same set at the same edge, the fill's value is
+written. An op whose SEL outcome comes from a cache way touches the lowest
+matching way, even when the key check then faults. Linear sub-windows and
+replays that carry a walk result do not touch.
+
+Steps 1 to 255 of a sweep issue in every cycle with ``hold`` low after the
+first. The skid head is removed when step 255 issues, and the completion is
+written when step 255 passes ORD.
+
+A configuration write updates the SRAM and its qualifying flops (descriptor
+valid, sub-window mask, pointer-cache valid bits, fault record) at the edge at
+which it enters ``rd``. A configuration read samples the SRAM at that edge and
+the fault record at that edge.
+
+CMP
+~~~
+
+Descriptor valid bits, sub-window masks and cache valid bits are read in the
+cycle after ``rd`` loads, at the stream and set held in ``rd``. CMP finds the
+window, sub-window and page-crossing faults, the sub-window kind and the
+four-way tag match (valid and ``{stream, VA[47:12]}`` equal). For an
+invalidation it finds the ways to clear: for a page, valid and tag equal; by
+stream, valid and stream field equal; all, valid.
+
+SEL
+~~~
+
+SEL selects the hitting way (the lowest, should there be several), checks the
+key, forms the physical address and attributes and settles the outcome of a
+translation: FAULT with its cause, HIT, or MISS (paged, no cache hit, no walk
+result). A replay that carries a walk result uses that result whatever the
+cache holds. Invalidations clear the matching valid bits at the edge at which
+they enter ``sel``. A page invalidation also clears both pointer-cache ways of
+the set of its stream and level-one index, and the first step of a sweep
+clears every pointer-cache valid bit, at the same edge.
+
+Egress buffer and hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The egress buffer has three entries with one-hot write and read pointers and
+a registered count. ``egr_valid`` is a flop, ``(count after this edge) != 0``,
+gated by reset as the intake describes, and the payload outputs are the entry at
+the read pointer through a 3:1 AND-OR mux. ``egr_ready`` reaches only the read
+pointer, the count and the ``egr_valid`` flop.
+
+``hold <= count + (sel holds an op) >= 3``, both taken before the edge. It
+reads registered state only.
+In a cycle with ``hold`` low the count is at most two, so the op in ``sel``
+always finds room; with ``egr_ready`` high the count never exceeds one and
+nothing stalls.
+
+Miss buffer and ordering
+------------------------
+
+Each of the MISS_ENTRIES entries holds the request (stream, VA, write, len,
+ordered), the descriptor's table root, stash target and cache level, its
+state, its walk link and a row of the age matrix.
+
+========  ===================================================================
+State     Meaning
+========  ===================================================================
+LEAD      leads a walk of its page
+FOLLOW    waits on a walk that another entry leads
+WAIT      an ordered write waiting for an older entry of its stream
+READY     waits for its replay
+REPLAY    its replay is in the pipeline
+========  ===================================================================
+
+The walk link names the leader entry until the leader gets a walk slot, and
+then the slot. An entry with a walk link (``has_walk``) keeps it through READY
+and REPLAY; an ordered write stored by the ordering rule has none. A new
+entry's age row marks every valid entry as older.
+
+ORD decision
+~~~~~~~~~~~~
+
+ORD decides the op in ``sel`` and writes at the next edge on which ``hold``
+is low. It sees the walk completions and slot assignments of the same cycle.
+An older entry counts as READY in rule 1 if it is READY or REPLAY, or LEAD or
+FOLLOW on a slot that completes in this cycle. A WAIT entry released in this
+cycle still counts as WAIT. For a translation of stream ``s`` and page ``p``,
+let ``O`` be the valid
+entries of ``s`` older than the op (for a new request, every valid entry of
+``s``; for a replay of entry ``e``, those that its age row marks, ``e``
+itself excluded).
+
+1. An ordered write (``ordered`` and ``write``) with ``O`` not empty is stored
+   whatever its outcome: READY if every entry of ``O`` is READY or REPLAY,
+   else WAIT. A new one takes the lowest free entry; a replay stays in its
+   entry and keeps its walk link.
+2. Otherwise a HIT or FAULT goes to the egress buffer, and a replay frees its
+   entry.
+3. Otherwise (MISS) the op merges with a valid entry ``j != e`` of the same
+   stream and page that has a walk link, if one exists (the lowest). It joins
+   as READY linked to the slot if that walk has completed or completes in this
+   cycle, else as FOLLOW with ``j``'s link. With no such entry it becomes
+   LEAD of a new walk. A new op takes the lowest free entry, a replay stays in
+   its entry.
+
+Configuration ops and the last sweep step write their completion to the egress
+buffer. Fills write nothing and mark their slot's fill as passed.
+
+Every cycle, independently of ``hold``, a WAIT entry whose older entries of its
+stream are all READY or REPLAY (registered state) becomes READY. A walk
+completion moves every LEAD and FOLLOW entry linked to its slot to READY.
+
+Credits make sure ORD always finds a free entry: translations are counted
+from the moment they issue, and entries free only at ORD. A replay never
+needs a new entry, so the buffer always drains.
+
+These rules give:
+
+- at most one walk of any page, and a fill never duplicates a tag;
+- a stream's ordered write never leaves, nor starts a walk, while an older
+  entry of its stream remains in any state;
+- reads and unordered writes that hit pass pending misses; order between
+  streams is free;
+- a chain of ordered writes behind one miss replays back to back once the
+  walk completes.
+
+Walker and the fabric crossing
+------------------------------
+
+Slot assignment
+~~~~~~~~~~~~~~~
+
+In every cycle, if a LEAD entry has no slot and a slot is IDLE, the oldest such
+entry gets the lowest idle slot at the next edge. The slot copies stream, VA,
+table root, stash and cache; the entry and every FOLLOW linked to it switch
+their link to the slot at the same edge.
+
+Slot states
+~~~~~~~~~~~
+
+=========  ==================================================================
+State      Leaves at the next edge
+=========  ==================================================================
+IDLE       to START when assigned
+START      to PC_WAIT when granted the pointer-cache port (lowest START slot,
+           and only when no pointer-cache fill is pending)
+PC_WAIT    to AR_L2 on a pointer-cache hit, else AR_L1; a hit touches LRU
+           as the slot moves to AR_L2 (an aborted slot touches nothing)
+AR_L1/L2   to WAIT_L1/L2 when pushed into the address FIFO (lowest slot,
+           FIFO not full)
+WAIT_L1    on its beat: OKAY and valid, queue a pointer-cache fill and go to
+           AR_L2; error, DONE with cause 6; invalid, DONE with cause 5
+WAIT_L2    on its beat: OKAY and valid, DONE with the result; error, DONE 6;
+           invalid, DONE 5
+DONE       to IDLE when its fill has passed ORD (or it has none) and no valid
+           entry links to it
+=========  ==================================================================
+
+In any cycle in which the core half's crossing state is not RUN, every slot in
+START, PC_WAIT, AR or WAIT moves to DONE with cause 7 at the next edge. This
+covers both a fabric reset during a walk and a miss that would start a walk
+while the fabric side is down, so the miss buffer drains and configuration
+packets and hits go on.
+
+The core half pops one beat per cycle while it is RUN and the data FIFO is not
+empty; a beat whose slot is not waiting is dropped. A pending pointer-cache
+fill writes at the next edge into the lowest invalid way of its set, else the
+LRU way, and takes the port ahead of lookups. Entering DONE is the completion:
+its entries become READY at that edge and a valid result sets a pending fill,
+which the op select issues ahead of every replay.
+
+The result merges the level-two entry with the stash target and cache level
+that the slot copied: ``stash = override ? pte_stash : descriptor stash``, and
+likewise for the cache level.
+
+AXI read master
+~~~~~~~~~~~~~~~
+
+Each slot has at most one read outstanding and uses its number as ARID. Any
+``walk_rresp`` other than OKAY is an AXI error (cause 6). The fabric drives
+``walk_rlast`` on every beat, and the core half takes each beat as the whole
+response. ``walk_araddr`` and ``walk_arid`` change only when the AR register loads,
+and keep their value after the handover. Every read is a single 8-byte
+beat: ``arlen`` 0, ``arsize`` 3, ``arburst`` INCR (1),
+``arcache`` 4'b0011 and ``arprot`` 3'b001, driven by tie cells. Responses may
+return in any order across IDs. ``walk_arvalid`` and ``walk_rready`` are
+gated by reset as the intake describes.
+
+The fabric half loads its AR register from the address FIFO while it is RUN,
+the register is empty or handing over this cycle, and the head's ID is not
+stale. It accepts every R beat while it is not RUN and drops it. While RUN it
+pushes each beat ``{rid, rdata, rresp}`` into the data FIFO, with ``rready``
+registered from the FIFO's room after the edge.
+
+The stale-ID tracker keeps one outstanding and one stale bit per ID. An AR
+handshake sets outstanding, and also stale when the half is not RUN in that
+cycle or leaves RUN at that edge; an R beat with ``rlast`` clears both (the
+clear applies before a set in the same cycle). The checks use the registered
+bits. Leaving RUN makes every outstanding ID
+stale. A beat with a stale ID is dropped, and a new read on a stale ID waits.
+An AR handshake under way when the core half stops is completed.
+
+Crossing state
+~~~~~~~~~~~~~~
+
+Two asynchronous FIFOs of eight entries cross the domains: addresses
+``{id, araddr}`` core to fabric and data ``{id, rdata, rresp}`` fabric to core,
+with Gray pointers through two-flop synchronizers. Their pointers are never
+cleared by a domain reset directly. Instead each half runs a four-state
+machine, Gray-coded so that every step changes one bit, and sends its state
+to the other half through a two-flop synchronizer:
+
+========  ======  =============================================================
+State     Code    Leaves
+========  ======  =============================================================
+STOP      01      to CLR when the other half is seen not RUN; clears this
+                  half's FIFO pointers at that edge
+CLR       11      to READY when the other half is seen in CLR or READY and
+                  its synchronized pointers of both FIFOs read zero
+READY     10      to RUN when this domain is out of reset and the other half
+                  is seen in READY or RUN
+RUN       00      to STOP when the other half is seen in STOP
+========  ======  =============================================================
+
+The domain's own synchronized reset forces STOP. A half pushes and pops only
+in RUN, and in a cycle that is not RUN the core half grants no pointer-cache
+lookup and pushes nothing. The state synchronizers reset to 00, so a half
+leaves STOP only once the other half's real state has passed both stages.
+
+Each FIFO is the conventional Gray-pointer design. A push writes the word and
+advances the binary and Gray pointers at the writer's edge. ``empty`` is read
+Gray equal to the second synchronizer stage of the write Gray, and ``full`` is
+write Gray equal to the second stage of the read Gray with its two top bits
+inverted. Both are combinational from the current registers, and the reader
+takes the word at its binary pointer combinationally. The ``walk_rready`` flop
+loads 1 when the next state is not RUN, else whether the FIFO is not full
+with the write Gray after the edge against the read Gray's second stage before
+it. The indication thus always reaches the other half before a pointer
+is cleared, and neither half restarts before both pointers are clear and seen
+clear. A READY half reset to STOP changes two bits; a half that sees the
+passing code RUN may start early, sees STOP a cycle later and stops again,
+which only aborts walks.
+
+Configuration, invalidation and faults
+--------------------------------------
+
+A configuration packet issues alone (see op select), so every older request
+has left and no walk is in flight when it acts, and nothing issues behind it
+until it has passed ORD. Its completion therefore leaves the egress after all
+older results and before all younger ones, and every request accepted after
+the packet sees its effect. Software may rely only on the weaker rule that a
+descriptor change applies to requests accepted after its completion. Cached translations that
+merged the old attributes remain until an invalidation.
+
+The first fault that ORD writes to the egress buffer is recorded with stream,
+address and cause. An ordered write stored by rule 1 records nothing.
+``irq`` is the record's valid flop and stays high until a write of
+FAULT_STATUS clears the record; later faults set the overflow bit.
+
+Resets of one domain
+--------------------
+
+A core reset alone clears the core domain: skid, pipeline, miss buffer,
+slots, valid bits, fault record. ``req_ready`` and ``egr_valid`` drop as soon
+as ``core_rst_n`` falls. The fabric half sees the core half in STOP, stops
+pulling addresses, completes an AR handshake already under way, drops every R
+beat of a read issued before, and holds a new read on such an ID until its
+stale response has arrived.
+
+A fabric reset alone clears the fabric half and drops ``walk_arvalid`` and
+``walk_rready`` at once. The memory fabric's read path must be reset with it
+(:doc:`integration`), so no response to an earlier read survives. The core
+half sees STOP, aborts every walk (cause 7) and, until the crossing is RUN
+again, completes each new walk at once as aborted.
+
+After a core reset alone the crossing restarts as well, and a walk that
+starts before it runs again is aborted (cause 7).
+
+While its synchronized reset is low, every flop that a port can show clears
+to zero: the egress buffer with its payload, the AR register with address and
+ID, the crossing synchronizers, and all valid and control bits, the
+pseudo-LRU and pointer-cache LRU bits included. Skid words, stage payloads,
+miss-buffer and walk-slot payloads and FIFO words have no reset. During that time no op issues, no macro is
+enabled, and no FIFO word or pointer changes.
+
+Each ``reset_sync`` has two stages. A domain's flops leave reset at the third
+rising edge of its clock after its reset pin rises, and ``req_ready`` (core)
+or ``walk_rready`` (fabric) is first high after that edge.
+
+No port accepts a transfer while the logic behind it is in reset: the
+handshake outputs are gated by the reset pins, and the flops stay cleared
+until the synchronizer releases them.
