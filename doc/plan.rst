@@ -376,7 +376,10 @@ gated by reset as the intake describes, and the payload outputs are the entry at
 the read pointer through a 3:1 AND-OR mux. ``egr_ready`` reaches only the read
 pointer, the count and the ``egr_valid`` flop.
 
-``hold <= count + (sel holds an op) >= 3``, both taken before the edge. It
+``hold <= count + (sel holds an op) >= 3``, both taken before the edge.
+After the hold has been set, ``egr_valid`` may be low in one of the first
+four cycles with ``egr_ready`` high again; from the fifth such cycle on, a
+result is offered in every cycle while hits keep arriving. It
 reads registered state only.
 In a cycle with ``hold`` low the count is at most two, so the op in ``sel``
 always finds room; with ``egr_ready`` high the count never exceeds one and
@@ -441,6 +444,10 @@ Credits make sure ORD always finds a free entry: translations are counted
 from the moment they issue, and entries free only at ORD. A replay never
 needs a new entry, so the buffer always drains.
 
+With every walk stalled the block holds exactly MISS_ENTRIES + 2
+translations (the entries and the two skid words) before ``req_ready`` stays
+low.
+
 These rules give:
 
 - at most one walk of any page, and a fill never duplicates a tag;
@@ -448,8 +455,8 @@ These rules give:
   entry of its stream remains in any state;
 - reads and unordered writes that hit pass pending misses; order between
   streams is free;
-- a chain of ordered writes behind one miss replays back to back once the
-  walk completes.
+- a chain of N ordered writes behind one miss leaves in N consecutive cycles,
+  counted from the result of the write that missed.
 
 Walker and the fabric crossing
 ------------------------------

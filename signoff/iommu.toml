@@ -1,0 +1,65 @@
+include = "signoff/iommu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/iommu/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/iommu/base/6_final.odb"
+gds = "build/flow/results/asap7/iommu/base/6_final.gds"
+
+# Macros, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/iommu_func.sdc", "constraints/iommu_common.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iommu_shift.sdc", "constraints/iommu_common.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_addr_fifo.w_gray", "u_addr_fifo.r_gray", "u_data_fifo.w_gray", "u_data_fifo.r_gray"]
+reason = "Gray pointers of the two walk FIFOs, each into a sync_2ff of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_walker.state", "u_walk_bridge.state"]
+reason = "Gray-coded crossing states of the two FIFO halves, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_addr_fifo.g_word*.word", "u_data_fifo.g_word*.word"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes each reset pin around its reset_sync so that scan controls every reset"
