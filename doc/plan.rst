@@ -614,7 +614,9 @@ While its synchronized reset is low, every flop that a port can show clears
 to zero: the egress buffer with its payload, the AR register with address and
 ID, the crossing synchronizers, and all valid and control bits, the
 pseudo-LRU and pointer-cache LRU bits included. Skid words, stage payloads,
-miss-buffer and walk-slot payloads and FIFO words have no reset. During that time no op issues, no macro is
+miss-buffer and walk-slot payloads and FIFO words have no reset. Nor have the
+miss-buffer entry states, walk links and age rows, whose every use is
+qualified by the entry's valid bit, which clears. During that time no op issues, no macro is
 enabled, and no FIFO word or pointer changes.
 
 Each ``reset_sync`` has two stages. A domain's flops leave reset at the third
