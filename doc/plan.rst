@@ -50,10 +50,30 @@ Parameters
 =============  =======  =========================================================
 Name           Value    Meaning
 =============  =======  =========================================================
-MISS_ENTRIES   16       miss-buffer entries (12 to 20 accepted)
+MISS_ENTRIES   12       miss-buffer entries (12 to 20 accepted)
 WALK_SLOTS     8        concurrent table walks, fixed (ARID is the slot number)
 SCAN_CHAINS    24       width of ``scan_in`` and ``scan_out``
 =============  =======  =========================================================
+
+Size
+~~~~
+
+The requirements ask for about 48,000 placed cells and let MISS_ENTRIES
+range from 12 to 20. We counted cells in the database after synthesis and
+after placement with repair (tap cells left out), at two sizes:
+
+============  ==================  ===============
+MISS_ENTRIES  Synthesized cells   Placed cells
+============  ==================  ===============
+16            54,505              53,266
+12            49,542              48,127
+============  ==================  ===============
+
+Each entry costs about (53,266 - 48,127) / 4 = 1,285 placed cells, so 12
+entries come nearest to 48,000 (13 would give about 49,400). The block
+therefore ships with 12 entries, and ``make test-sizes`` repeats the credits
+case at 12, 16 and 20. The miss tolerance is 12 pending misses plus the two
+skid words.
 
 Formats
 -------

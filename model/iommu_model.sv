@@ -1,6 +1,6 @@
 // Cycle-accurate reference model of the IOMMU at its ports
 module iommu_model #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

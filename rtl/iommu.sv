@@ -3,7 +3,7 @@
 module iommu
   import iommu_pkg::*;
 #(
-  parameter int MISS_ENTRIES = 16
+  parameter int MISS_ENTRIES = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,12 +1,12 @@
 #!/bin/bash
-# Credits run at the smallest and largest accepted miss-buffer sizes
+# Credits run at the smallest, planned and largest miss-buffer sizes
 set -u
 cd "$(dirname "$0")/.."
 
 period_ns=1.176
 status=0
 
-for entries in 12 20; do
+for entries in 12 16 20; do
   dir=build/sizes/$entries
   rm -rf "$dir"
   mkdir -p "$dir/rtl" "$dir/model"
