@@ -641,7 +641,9 @@ enabled, and no FIFO word or pointer changes.
 
 Each ``reset_sync`` has two stages. A domain's flops leave reset at the third
 rising edge of its clock after its reset pin rises, and ``req_ready`` (core)
-or ``walk_rready`` (fabric) is first high after that edge.
+or ``walk_rready`` (fabric) is first high after that edge. With ``test_mode``
+high, a domain's flops leave reset at the first rising edge of its clock
+after its reset pin rises.
 
 No port accepts a transfer while the logic behind it is in reset: the
 handshake outputs are gated by the reset pins, and the flops stay cleared

@@ -11,6 +11,7 @@ module iommu_tb;
   logic fabric_strobe = 1'b0;
   logic core_rst_n = 1'b0;
   logic fabric_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   real  core_period_ns = 1.176;
   int   core_low_ps = 588;
   int   core_high_ps = 588;
@@ -127,7 +128,7 @@ module iommu_tb;
     .walk_rlast   (walk_rlast),
     .irq          (dut_irq),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (24'd0),
     .scan_out     (dut_scan_out)
   );
@@ -174,7 +175,7 @@ module iommu_tb;
     .walk_rresp   (walk_rresp),
     .walk_rlast   (walk_rlast),
     .irq          (model_irq),
-    .test_mode    (1'b0)
+    .test_mode    (test_mode)
   );
 
   iommu_tb_memory memory (
@@ -203,7 +204,7 @@ module iommu_tb;
   logic   run_started = 1'b0;
   int     final_reads = 0;
   longint seed = 1;
-  int     miss_entries = 16;
+  int     miss_entries = 12;
   longint watchdog_cycles = 40000;
 
   // Stimulus random source, separate from the memory's
@@ -1778,10 +1779,16 @@ module iommu_tb;
     drain(2000);
   endtask
 
-  // config: read-back, invalidation, moved tables, new roots, sub-windows after a reset
+  // config: read-back, invalidation, moved tables, new roots, sub-window masks after a reset and in every stream
+
+  function automatic logic [47:0] mask_base(logic [7:0] stream);
+    return 48'h0000_7f00_0000 | (48'(stream) << 14);
+  endfunction
 
   task automatic test_config();
     int tag;
+    int mask_hits [$];
+    int mask_faults [$];
     setup_world();
     drain(500);
 
@@ -2021,6 +2028,41 @@ module iommu_tb;
       wait_done(tag, 300);
       expect_result(tag, EGR_TRANSLATED, 3'd0, "sub-window written again");
     end
+
+    // Sub-window masks of every stream: all four sub-windows written after the low word, then the
+    // low word again with none of them or with one, while the old words stay enabled in the SRAM.
+    // Eight streams share each batch of translations, which waits for the pipeline to empty.
+    for (int group = 0; group < 256; group += 8)
+      for (int pass = 0; pass < 3; pass++) begin
+        logic [3:0] rewritten [8];
+        for (int i = 0; i < 8; i++)
+          rewritten[i] = (pass == 0) ? 4'b1111 : (pass == 1) ? 4'b0000 : 4'(1 << (group / 8 % 4));
+        for (int i = 0; i < 8; i++)
+          if (pass < 2 || i == 5) begin
+            logic [47:0] base;
+            base = mask_base(8'(group + i));
+            void'(config_write(8'(group + i), REG_DESC_LO, desc_lo(1'b0, 14, base, 8'(group + i), 2'(group + i))));
+            for (int k = 0; k < 4; k++)
+              if (rewritten[i][k])
+                void'(config_write(8'(group + i), REG_SUBWIN0 + k, subwin(1, 0, 2'b10)));
+            void'(config_write(8'(group + i), REG_DESC_HI, desc_hi({base[27:0], 12'b0} | 40'h50_0000_0000, 40'h0)));
+          end
+        for (int i = 0; i < 8; i++)
+          if (pass < 2 || i == 5)
+            for (int k = 0; k < 4; k++) begin
+              tag = translate(8'(group + i), mask_base(8'(group + i)) | (48'(k) << 12) | 48'(fresh_offset()),
+                              chance(50), 1'b0, random_range(0, 7));
+              if (rewritten[i][k])
+                mask_hits.push_back(tag);
+              else
+                mask_faults.push_back(tag);
+            end
+      end
+    drain(20000);
+    foreach (mask_hits[i])
+      expect_result(mask_hits[i], EGR_TRANSLATED, 3'd0, "sub-window written after the low word");
+    foreach (mask_faults[i])
+      expect_result(mask_faults[i], EGR_FAULTED, CAUSE_SUBWIN, "sub-window written before the low word");
     drain(500);
   endtask
 
@@ -2080,7 +2122,133 @@ module iommu_tb;
     memory.ar_mode = 0;
   endtask
 
-  // core_reset: core resets in mid-traffic at several offsets
+  // core_reset: every cache set full before a core reset, then core resets in mid-traffic at several offsets
+
+  // Pseudo-LRU victims in every set
+
+  localparam logic [7:0] SET_STREAM = 8'd60;
+
+  // One access per set in each round, to pages 0 to 4 of the set. After the first four fills the
+  // victims are chosen by b2 = 0, b1 = 1, b2 = 1, b1 = 0 and b2 = 1 in turn, and page 4 hits in way 2.
+  int set_order [12] = '{0, 1, 2, 3, 0, 4, 2, 1, 4, 3, 0, 4};
+
+  // Expected contents of every set, which all see the same accesses
+  int         set_way_page [4];
+  logic [3:0] set_way_valid;
+  logic [2:0] set_plru;
+
+  function automatic logic [47:0] set_page(int set, int page);
+    return paged_base(SET_STREAM) | (48'(page) << 20) | (48'(8'(set) ^ SET_STREAM) << 12);
+  endfunction
+
+  function automatic void set_touch(int way);
+    if (way >= 2) begin
+      set_plru[0] = 1'b0;
+      set_plru[2] = (way == 2);
+    end else begin
+      set_plru[0] = 1'b1;
+      set_plru[1] = (way == 0);
+    end
+  endfunction
+
+  // Hit or miss of one access, with the fill's victim and the touch
+  function automatic logic set_access(int page);
+    int way;
+    for (int w = 0; w < 4; w++)
+      if (set_way_valid[w] && set_way_page[w] == page) begin
+        set_touch(w);
+        return 1'b1;
+      end
+    way = -1;
+    for (int w = 3; w >= 0; w--)
+      if (!set_way_valid[w])
+        way = w;
+    if (way < 0)
+      way = set_plru[0] ? (set_plru[2] ? 3 : 2) : (set_plru[1] ? 1 : 0);
+    set_way_page[way] = page;
+    set_way_valid[way] = 1'b1;
+    set_touch(way);
+    return 1'b0;
+  endfunction
+
+  // Each page is walked exactly when it misses
+  task automatic set_round(int page, logic hit, string what);
+    int mark;
+    mark = memory.ar_total();
+    for (int set = 0; set < 256; set++)
+      void'(access(SET_STREAM, set_page(set, page), chance(25), 1'b0));
+    drain(4000);
+    for (int set = 0; set < 256; set++)
+      expect_reads($sformatf("%s, set %0d page %0d", what, set, page), l2_of(SET_STREAM, set_page(set, page)), mark,
+                   hit ? 0 : 1);
+  endtask
+
+  // Pointer-cache victims in every set: level-one entries A, B, A, C, A and B of one set in turn,
+  // each reached by a new page. A hits in the third and fifth rounds, and C replaces B.
+  localparam logic [7:0] POINTER_STREAM = 8'd61;
+
+  function automatic logic [47:0] pointer_page(int set, int entry, int round);
+    return paged_base(POINTER_STREAM) | (48'(entry) << 28) | (48'(7'(set) ^ POINTER_STREAM[6:0]) << 21) |
+           (48'((round * 37 + set) % 512) << 12);
+  endfunction
+
+  task automatic pointer_pressure();
+    int entry_order [6] = '{0, 1, 0, 2, 0, 1};
+    logic reads_level_one [6] = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    setup_paged_stream(POINTER_STREAM, 1'b0);
+    drain(500);
+    foreach (entry_order[round]) begin
+      int mark;
+      mark = memory.ar_total();
+      for (int set = 0; set < 128; set++) begin
+        logic [47:0] page;
+        page = pointer_page(set, entry_order[round], round);
+        map_page(stream_root[POINTER_STREAM], page, random_pte(2'b10));
+        void'(access(POINTER_STREAM, page, chance(25), 1'b0));
+      end
+      drain(4000);
+      for (int set = 0; set < 128; set++)
+        expect_reads($sformatf("pointer cache, set %0d round %0d", set, round),
+                     l1_of(POINTER_STREAM, pointer_page(set, entry_order[round], round)), mark,
+                     reads_level_one[round] ? 1 : 0);
+    end
+  endtask
+
+  task automatic cache_pressure();
+    memory_latency(1, 2);
+    pointer_pressure();
+
+    // Every set empty, then the same rounds in all of them
+    void'(invalidate(SCOPE_ALL, 8'd0, 48'h0));
+    setup_paged_stream(SET_STREAM, 1'b0);
+    for (int set = 0; set < 256; set++)
+      for (int page = 0; page < 5; page++)
+        map_page(stream_root[SET_STREAM], set_page(set, page), random_pte(2'b10));
+    // The first four fills set all three bits, whatever the pointer-cache rounds left in them
+    set_way_valid = '0;
+    set_plru = '0;
+    foreach (set_order[i])
+      set_round(set_order[i], set_access(set_order[i]), "pseudo-LRU");
+
+    // Every set is full, so after a core reset a resident page of each set must walk again, in new tables
+    drain(500);
+    core_reset_at(0.41, 3, 0.47);
+    cycles(60);
+    setup_paged_stream(SET_STREAM, 1'b0);
+    for (int set = 0; set < 256; set++)
+      map_page(stream_root[SET_STREAM], set_page(set, set_way_page[set % 4]), random_pte(2'b10));
+    begin
+      int mark;
+      mark = memory.ar_total();
+      for (int set = 0; set < 256; set++)
+        void'(access(SET_STREAM, set_page(set, set_way_page[set % 4]), 1'b0, 1'b0));
+      drain(4000);
+      for (int set = 0; set < 256; set++)
+        expect_reads($sformatf("after the core reset, set %0d", set),
+                     l2_of(SET_STREAM, set_page(set, set_way_page[set % 4])), mark, 1);
+    end
+    memory_latency(2, 12);
+  endtask
 
   task automatic test_core_reset();
     real fraction [5];
@@ -2089,6 +2257,7 @@ module iommu_tb;
     fraction = '{0.07, 0.31, 0.47, 0.69, 0.93};
     release_fraction = '{0.55, 0.12, 0.83, 0.38, 0.66};
     hold = '{3, 6, 2, 9, 4};
+    cache_pressure();
     setup_world();
     remember_world();
     warm_pool();
@@ -2168,7 +2337,7 @@ module iommu_tb;
     drain(2000);
   endtask
 
-  // fabric_reset: held and short fabric resets, reused IDs
+  // fabric_reset: held and short fabric resets, reused IDs, both resets in test mode
 
   task automatic test_fabric_reset();
     real fraction [5];
@@ -2289,6 +2458,41 @@ module iommu_tb;
       end
       drain(1000);
     end
+
+    // Test mode: each reset reaches its domain straight from the pin
+    drain(1000);
+    test_mode = 1'b1;
+    memory_latency(2, 10);
+    for (int phase = 0; phase < 3; phase++) begin
+      int tags [$];
+      if (phase == 1) begin
+        factory.default_mode = EXPECT_ABORT_ALLOWED;
+        background_on = 1'b1;
+        cycles(40);
+        fabric_reset_at(0.35, 3, 0.6);
+      end else if (phase == 2) begin
+        factory.default_mode = EXPECT_ABORT_ALLOWED;
+        background_on = 1'b1;
+        cycles(40);
+        core_reset_at(0.62, 2, 0.3);
+        restore_world();
+      end
+      cycles(60);
+      background_on = 1'b0;
+      drain(2000);
+      factory.default_mode = EXPECT_EXACT;
+      for (int i = 0; i < 8; i++) begin
+        logic [47:0] page;
+        page = BASE_1 | 48'h0380_0000 | (48'(phase) << 20) | (48'(i) << 12);
+        map_page(stream_root[8'd1], page, random_pte(2'b10));
+        tags.push_back(access(8'd1, page, 1'b0, 1'b0));
+      end
+      random_traffic(60, 4, 2);
+      drain(2000);
+      foreach (tags[i])
+        expect_result(tags[i], EGR_TRANSLATED, 3'd0, "walk in test mode");
+    end
+    test_mode = 1'b0;
   endtask
 
   // egress: egr_ready toggling, holds with misses in flight
