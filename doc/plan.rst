@@ -425,7 +425,8 @@ REPLAY    its replay is in the pipeline
 The walk link names the leader entry until the leader gets a walk slot, and
 then the slot. An entry with a walk link (``has_walk``) keeps it through READY
 and REPLAY; an ordered write stored by the ordering rule has none. A new
-entry's age row marks every valid entry as older.
+entry's age row marks every valid entry as older, and at the same edge its
+bit is cleared in every other row.
 
 ORD decision
 ~~~~~~~~~~~~
@@ -548,7 +549,9 @@ registered from the FIFO's room after the edge.
 
 The stale-ID tracker keeps one outstanding and one stale bit per ID. An AR
 handshake sets outstanding, and also stale when the half is not RUN in that
-cycle or leaves RUN at that edge; an R beat with ``rlast`` clears both (the
+cycle or leaves RUN at that edge, or when the read was already in the AR
+register as the half last left RUN (a mark on the register, set at that edge
+and cleared by the handshake); an R beat with ``rlast`` clears both (the
 clear applies before a set in the same cycle). The checks use the registered
 bits. Leaving RUN makes every outstanding ID
 stale. A beat with a stale ID is dropped, and a new read on a stale ID waits.
