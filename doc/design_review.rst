@@ -114,6 +114,16 @@ Findings
        after the other half is seen stopped, and restarts only when both
        pointers are seen clear.
      - run ``fabric_reset`` (reset at several offsets)
+   * - M1
+     - A read waits in the fabric half's AR register with walk_arready low
+       across a core reset and is accepted after the crossing restarts. Its
+       ID is not stale, so its response answers a new walk in the same slot.
+       Found by the Murphi message model.
+     - high
+     - A read in the AR register as the fabric half leaves RUN, held or
+       loaded at that edge, is marked, and its handshake makes its ID stale.
+     - run ``core_reset`` (held read across the reset); Murphi model
+       ``iommu_messages``
    * - S5
      - The base revision can freeze with no setup slack in the ordering loop,
        and the late change then misses setup with placement frozen.

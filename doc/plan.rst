@@ -549,9 +549,10 @@ registered from the FIFO's room after the edge.
 
 The stale-ID tracker keeps one outstanding and one stale bit per ID. An AR
 handshake sets outstanding, and also stale when the half is not RUN in that
-cycle or leaves RUN at that edge, or when the read was already in the AR
-register as the half last left RUN (a mark on the register, set at that edge
-and cleared by the handshake); an R beat with ``rlast`` clears both (the
+cycle or leaves RUN at that edge, or when the read was in the AR
+register just after the half last left RUN, whether it loaded at that edge or
+earlier (a mark on the register, set at that edge and cleared by the
+handshake); an R beat with ``rlast`` clears both (the
 clear applies before a set in the same cycle). The checks use the registered
 bits. Leaving RUN makes every outstanding ID
 stale. A beat with a stale ID is dropped, and a new read on a stale ID waits.

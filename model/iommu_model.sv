@@ -363,6 +363,7 @@ module iommu_model #(
   logic            ar_valid_flop;
   logic [2:0]      ar_id;
   logic [39:0]     ar_addr;
+  logic            ar_stale_mark;
   logic            rready_flop;
   logic [7:0]      outstanding;
   logic [7:0]      stale;
@@ -1468,6 +1469,7 @@ module iommu_model #(
   logic [2:0]  head_id;
   logic [39:0] head_addr;
   logic        handover;
+  logic        leaving_run;
   logic        ar_load;
   logic        r_accept;
   logic        data_push;
@@ -1504,6 +1506,7 @@ module iommu_model #(
   assign addr_empty = addr_read_gray == addr_write_gray_seen[1];
   assign {head_id, head_addr} = addr_fifo[addr_read_bin[2:0]];
   assign handover = walk_arvalid && walk_arready;
+  assign leaving_run = fabric_running && fabric_state_next != X_RUN;
   assign ar_load = fabric_live && fabric_running && !addr_empty &&
                    (!ar_valid_flop || handover) && !stale[head_id];
   assign r_accept = walk_rvalid && walk_rready;
@@ -1522,12 +1525,15 @@ module iommu_model #(
     issued_ids = handover ? 8'(1) << ar_id : 8'd0;
     outstanding_next = (outstanding & ~done_ids) | issued_ids;
     stale_next = stale & ~done_ids;
-    if (!fabric_running)
+
+    // A read that sat in the AR register as we left RUN belongs to an aborted walk, even when
+    // the fabric takes it only after the crossing runs again.
+    if (!fabric_running || ar_stale_mark)
       stale_next = stale_next | issued_ids;
 
     // A handshake on the edge that leaves RUN is stale too, because the core half
     // has already aborted the walk that issued it.
-    if (fabric_running && fabric_state_next != X_RUN)
+    if (leaving_run)
       stale_next = stale_next | outstanding_next;
   end
 
@@ -1540,6 +1546,7 @@ module iommu_model #(
       ar_valid_flop <= 1'b0;
       ar_id <= 3'd0;
       ar_addr <= 40'd0;
+      ar_stale_mark <= 1'b0;
       rready_flop <= 1'b0;
       outstanding <= 8'd0;
       stale <= 8'd0;
@@ -1555,6 +1562,10 @@ module iommu_model #(
       end else if (handover) begin
         ar_valid_flop <= 1'b0;
       end
+      if (leaving_run && (ar_load || (ar_valid_flop && !handover)))
+        ar_stale_mark <= 1'b1;
+      else if (handover)
+        ar_stale_mark <= 1'b0;
       rready_flop <= rready_next;
       outstanding <= outstanding_next;
       stale <= stale_next;

@@ -102,6 +102,7 @@ module iommu_walk_bridge
   logic [7:0] r_done;
   logic       leaving_run;
   logic       ar_valid;
+  logic       ar_marked;
   logic [39:0] ar_addr;
   logic [2:0] ar_id;
   logic       rready;
@@ -125,7 +126,7 @@ module iommu_walk_bridge
       stale <= 8'd0;
     end else begin
       outstanding <= outstanding_next;
-      stale <= (stale & ~r_done) | (run ? 8'd0 : ar_sent) | (leaving_run ? outstanding_next : 8'd0);
+      stale <= (stale & ~r_done) | (run && !ar_marked ? 8'd0 : ar_sent) | (leaving_run ? outstanding_next : 8'd0);
     end
   end
 
@@ -142,6 +143,17 @@ module iommu_walk_bridge
       ar_valid <= 1'b1;
     end else if (handshake) begin
       ar_valid <= 1'b0;
+    end
+  end
+
+  // stale mark
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_marked <= 1'b0;
+    end else if (leaving_run && (load || (ar_valid && !handshake))) begin
+      ar_marked <= 1'b1;
+    end else if (handshake) begin
+      ar_marked <= 1'b0;
     end
   end
 

@@ -2335,6 +2335,143 @@ module iommu_tb;
     cycles(200);
     background_on = 1'b0;
     drain(2000);
+
+    held_read_case();
+  endtask
+
+  // A level-one read held in the AR register across a core reset, taken by the fabric only
+  // after the crossing runs again. A new walk in the same slot waits for its stale beat.
+
+  localparam logic [7:0] HELD_STREAM = 8'd62;
+
+  logic    held_watch = 1'b0;
+  logic    held_dropped = 1'b0;
+  logic    held_taken = 1'b0;
+  logic    held_taken_running = 1'b0;
+  realtime held_taken_time = 0.0;
+
+  function automatic logic crossing_running();
+    return model.core_state == model.X_RUN && model.fabric_state == model.X_RUN;
+  endfunction
+
+  // The old read stays offered until taken, and both halves of the crossing are RUN when it is
+  always @(posedge fabric_strobe) begin
+    if (held_watch) begin
+      if (!dut_walk_arvalid)
+        held_dropped = 1'b1;
+      else if (walk_arready) begin
+        held_taken = 1'b1;
+        held_taken_running = crossing_running();
+        held_taken_time = $realtime;
+        held_watch = 1'b0;
+      end
+    end
+  end
+
+  task automatic held_read_case();
+    logic [47:0] old_page;
+    logic [47:0] new_va;
+    logic [47:0] wrong_page;
+    logic [39:0] old_read;
+    logic [39:0] new_read;
+    logic [39:0] new_level_two;
+    int          mark;
+    int          beats;
+    int          tag;
+    int          waited;
+
+    // Level-one entries 3 and 5 of one stream. The old read's table maps the new page's
+    // level-two index to another frame, so the old beat would give a wrong translation.
+    memory_latency(1, 2);
+    memory.ar_mode = 0;
+    setup_paged_stream(HELD_STREAM, 1'b0);
+    old_page = paged_base(HELD_STREAM) | (48'd3 << 21) | (48'd7 << 12);
+    new_va = paged_base(HELD_STREAM) | (48'd5 << 21) | (48'd9 << 12);
+    wrong_page = paged_base(HELD_STREAM) | (48'd3 << 21) | (48'd9 << 12);
+    map_page(stream_root[HELD_STREAM], old_page, random_pte(2'b10));
+    map_page(stream_root[HELD_STREAM], new_va, random_pte(2'b10));
+    map_page(stream_root[HELD_STREAM], wrong_page, random_pte(2'b10));
+    drain(500);
+    remember_stream(HELD_STREAM);
+    waited = 0;
+    while (memory.outstanding() != 0 && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (memory.outstanding() != 0)
+      fail("bench error: reads still outstanding before the held read");
+    cycles(10);
+
+    // Every slot is idle, so the miss walks in slot 0 and its read waits for walk_arready
+    memory.ar_mode = 2;
+    mark = memory.ar_total();
+    old_read = l1_of(HELD_STREAM, old_page);
+    void'(access(HELD_STREAM, old_page, 1'b0, 1'b0));
+    waited = 0;
+    while (!dut_walk_arvalid && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!dut_walk_arvalid || dut_walk_arid !== 3'd0 || dut_walk_araddr !== old_read)
+      fail($sformatf("bench error: level-one read %010h not offered on ARID 0", old_read));
+    held_dropped = 1'b0;
+    held_taken = 1'b0;
+    held_watch = 1'b1;
+
+    // Core reset, then the crossing restarts with the read still in the AR register
+    cycles(4);
+    core_reset_at(0.36, 3, 0.44);
+    restore_stream(HELD_STREAM);
+    drain(500);
+    waited = 0;
+    while (!crossing_running() && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!crossing_running())
+      fail("bench error: the crossing did not run again after the core reset");
+    cycles(4);
+    if (!held_watch || held_dropped)
+      fail("walk_arvalid fell or the held read was taken before the crossing ran again");
+
+    // A new miss walks in slot 0 again and queues its read on the same ARID
+    new_read = l1_of(HELD_STREAM, new_va);
+    new_level_two = l2_of(HELD_STREAM, new_va);
+    tag = access(HELD_STREAM, new_va, 1'b0, 1'b0);
+    cycles(30);
+    if (done_egress.exists(tag) || !held_watch || held_dropped)
+      fail("bench error: the new walk did not wait behind the held read");
+
+    // The fabric takes the old read and answers it, then takes the next read
+    beats = memory.beat_total();
+    memory.ar_grants = 1;
+    memory.ar_mode = 3;
+    waited = 0;
+    while ((memory.beat_total() == beats || memory.outstanding() != 0) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!held_taken || held_dropped || memory.beat_total() == beats)
+      fail("bench error: the held read was not taken and answered");
+    if (!held_taken_running)
+      fail("bench error: the held read was taken before the crossing ran again");
+    memory.ar_grants = 1;
+    waited = 0;
+    while ((memory.ar_total() < mark + 2 || memory.outstanding() != 0) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    memory.ar_mode = 0;
+    wait_done(tag, 300);
+    expect_result(tag, EGR_TRANSLATED, 3'd0, "walk after a read held across a core reset");
+
+    // Old read, then the new walk's two reads, all on ARID 0
+    if (memory.ar_total() != mark + 3 || memory.ar_at(mark) != {3'd0, old_read} ||
+        memory.ar_at(mark + 1) != {3'd0, new_read} || memory.ar_at(mark + 2) != {3'd0, new_level_two})
+      fail("held read: walk reads differ from the old read, then the new level-one and level-two reads on ARID 0");
+    $display("held read: walk_arvalid high across the core reset, old read taken in RUN at %0.3f ns, its beat at %0.3f ns, new read at %0.3f ns",
+             held_taken_time, memory.beat_time(old_read), memory.ar_time(mark + 1));
+    memory_latency(2, 12);
   endtask
 
   // fabric_reset: held and short fabric resets, reused IDs, both resets in test mode

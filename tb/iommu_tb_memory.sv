@@ -43,8 +43,9 @@ module iommu_tb_memory
   sparse_memory store = new;
   int           extra_delay [logic [36:0]];
 
-  // Handshake behaviour, set by the tests
+  // Handshake behaviour, set by the tests. Mode 3 accepts ar_grants more addresses, then holds walk_arready low.
   int ar_mode = 0;
+  int ar_grants = 0;
   int ar_ready_pct = 100;
   int latency_min = 2;
   int latency_max = 12;
@@ -122,6 +123,28 @@ module iommu_tb_memory
     return count;
   endfunction
 
+  // Fields one by one, because the simulator truncates $realtime inside an assignment pattern
+  function automatic ar_record_t record(logic [39:0] address, logic [2:0] id);
+    ar_record_t entry;
+    entry.addr = address;
+    entry.id = id;
+    entry.fabric_cycle = fabric_cycle;
+    entry.time_ns = $realtime;
+    return entry;
+  endfunction
+
+  function automatic logic [42:0] ar_at(int index);
+    return {ar_log[index].id, ar_log[index].addr};
+  endfunction
+
+  function automatic realtime ar_time(int index);
+    return ar_log[index].time_ns;
+  endfunction
+
+  function automatic int beat_total();
+    return r_log.size();
+  endfunction
+
   // Time of the last beat taken for an address
   function automatic realtime beat_time(logic [39:0] address);
     for (int i = r_log.size() - 1; i >= 0; i--)
@@ -185,14 +208,16 @@ module iommu_tb_memory
         if (extra_delay.exists(araddr[39:3]))
           read.due += extra_delay[araddr[39:3]];
         pending.push_back(read);
-        ar_log.push_back('{araddr, arid, fabric_cycle, $realtime});
+        if (ar_mode == 3 && ar_grants > 0)
+          ar_grants--;
+        ar_log.push_back(record(araddr, arid));
         if (trace)
           $display("%0.3f ns AR id %0d addr %010h resp %0d data %016h", $realtime, arid, araddr, read.resp, read.data);
       end
 
       // Data handshake
       if (rvalid && rready) begin
-        r_log.push_back('{beat.addr, beat.id, fabric_cycle, $realtime});
+        r_log.push_back(record(beat.addr, beat.id));
         if (trace)
           $display("%0.3f ns R  id %0d addr %010h resp %0d data %016h", $realtime, beat.id, beat.addr, beat.resp,
                    beat.data);
@@ -225,6 +250,7 @@ module iommu_tb_memory
       case (ar_mode)
         0: arready = 1'b1;
         1: arready = chance(ar_ready_pct);
+        3: arready = ar_grants > 0;
         default: arready = 1'b0;
       endcase
 
