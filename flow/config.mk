@@ -1,0 +1,61 @@
+# Larvikite-IOMMU, flat block on ASAP7 through OpenROAD-flow-scripts
+
+export DESIGN_NAME     = iommu
+export DESIGN_NICKNAME = iommu
+export PLATFORM        = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+
+# Macros
+SRAM_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Synthesis
+RTL = $(PROJECT_DIR)/rtl
+export VERILOG_FILES ?= $(wildcard $(RTL)/iommu_pkg.sv) \
+                        $(filter-out %/iommu_pkg.sv,$(wildcard $(RTL)/iommu*.sv)) \
+                        $(wildcard $(RTL)/sram_*.sv) \
+                        $(RTL)/clock_gate.sv \
+                        $(RTL)/sync_2ff.sv \
+                        $(RTL)/reset_sync.sv \
+                        $(RTL)/async_fifo.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(FLOW_DIR)/iommu.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The first Vt gives the flops and clock buffers. The adder map is empty and
+# Yosys's own ABC pass is left out (-noabc), so the flow's ABC maps all logic
+# for delay. With that pass kept, the placed core_clk WNS at SS was -116 ps
+# against -19 ps without it, for 2% less cell area.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# Corners for repair: slow for setup, fast for hold. The SRAMs have only a
+# typical view, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN       = 2.16 2.16 4.32 4.32
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl

@@ -1,0 +1,91 @@
+# Block flow through OpenROAD-flow-scripts, with the project's checks and reports
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(PROJECT_DIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/iommu/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/iommu/$(FLOW_VARIANT)
+FLOW_CHECKS = $(FLOW_WORK)/checks/$(FLOW_VARIANT)
+FLOW_CORES ?= 8
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-image \
+	check-floorplan check-floorplan-selftest flow-clean
+
+# Flow stages, each saving its database under build/flow/results. Scan
+# flops replace the plain ones in the synthesized database, in a session of
+# its own (flow/scan_replace.tcl says why).
+# The stamp keeps a second make from swapping again, which would touch the
+# database and rebuild every later stage.
+flow-synth:
+	$(ORFS) synth
+	if [ ! -e $(FLOW_RESULTS)/1_synth.scan ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_RESULTS)/1_synth.scan ]; then \
+	  SCAN_DB=$(FLOW_RESULTS)/1_synth.odb $(OPENROAD) $(PROJECT_DIR)/flow/scan_replace.tcl && \
+	  touch $(FLOW_RESULTS)/1_synth.scan; \
+	fi
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-place: flow-synth
+	$(ORFS) place
+
+# Cell counts at synthesis, floorplan and placement, and timing by group
+flow-report: flow-place
+	mkdir -p $(FLOW_CHECKS)
+	grep -E "cells$$|Chip area" $(FLOW_REPORTS)/synth_stat.txt | tee $(FLOW_CHECKS)/cells.txt
+	for stage in 1_synth 2_floorplan 3_place; do \
+	  COUNT_DB=$(FLOW_RESULTS)/$$stage.odb SLVT_LIMIT=25 \
+	    $(OPENROAD) $(PROJECT_DIR)/scripts/cell_counts.tcl >> $(FLOW_CHECKS)/cells.txt || exit 1; \
+	done
+	cat $(FLOW_CHECKS)/cells.txt
+	REPORT_DB=$(FLOW_RESULTS)/3_place.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/report_timing.tcl > $(FLOW_CHECKS)/timing.txt
+	sed -n '/^Setup and hold/,/^===/p' $(FLOW_CHECKS)/timing.txt
+
+flow-image: flow-place
+	mkdir -p $(FLOW_CHECKS)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/3_place.odb IMAGE_FILE=$(FLOW_CHECKS)/iommu_placed.png \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/layout_image.tcl
+
+# Floorplan targets on the placed database and the flow settings
+check-floorplan: flow-place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# The check must fail on a database with a moved pin, a turned macro and a
+# cell in a keep-out, and on settings with the wrong layers and outline.
+check-floorplan-selftest: flow-place
+	mkdir -p $(FLOW_CHECKS)
+	FAULT_DB_IN=$(FLOW_RESULTS)/3_place.odb FAULT_DB_OUT=$(FLOW_CHECKS)/faulty.odb \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/floorplan_faults.tcl
+	if CHECK_DB=$(FLOW_CHECKS)/faulty.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_CHECKS)/faulty_db.txt; then \
+	  echo "check-floorplan passed a faulty database"; exit 1; fi
+	grep -q "FAIL req_valid is on the east side" $(FLOW_CHECKS)/faulty_db.txt
+	grep -q "FAIL u_tlb.u_way0.u_macro is MY" $(FLOW_CHECKS)/faulty_db.txt
+	grep -q "lies in the keep-out" $(FLOW_CHECKS)/faulty_db.txt
+	sed -e 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M8/' \
+	    -e 's/^export CORE_ASPECT_RATIO .*/export CORE_ASPECT_RATIO = 1.0/' \
+	  $(PROJECT_DIR)/flow/config.mk > $(FLOW_CHECKS)/faulty_config.mk
+	if CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CHECKS)/faulty_config.mk \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_CHECKS)/faulty_config.txt; then \
+	  echo "check-floorplan passed faulty settings"; exit 1; fi
+	grep -q "FAIL MAX_ROUTING_LAYER is 'M8'" $(FLOW_CHECKS)/faulty_config.txt
+	grep -q "FAIL CORE_ASPECT_RATIO is '1.0'" $(FLOW_CHECKS)/faulty_config.txt
+	@echo "check-floorplan-selftest: both faulty inputs were caught"
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,78 @@
+# Worst paths by clock and by group on a placed database, at SS in the
+# functional mode, with placement parasitics.
+# Environment: REPORT_DB (the database), FLOW_HOME.
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libraries $platform/lib/NLDM
+
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $libraries/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty [glob $libraries/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_liberty $libraries/$sram.lib
+}
+read_db $::env(REPORT_DB)
+read_sdc $project/constraints/iommu_func.sdc
+read_sdc $project/constraints/iommu_common.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Worst slack, total negative slack and failing endpoints of a path group
+proc summarize {group min_max} {
+  # The command runs in the helper's own frame, so it is passed as a list.
+  sta::with_output_to_variable text [list report_checks -path_group $group -path_delay $min_max \
+    -group_path_count 100000 -endpoint_path_count 1 -format end]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {([-\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return [format "%-16s %-4s %10s" $group $min_max "no paths"]
+  }
+  return [format "%-16s %-4s WNS %9.1f ps  TNS %11.1f ps  %6d failing" $group $min_max $worst $total $failing]
+}
+
+puts "\nSetup and hold by clock"
+foreach clock {core_clk fabric_clk} {
+  puts [summarize $clock max]
+  puts [summarize $clock min]
+}
+
+# Path groups of the hit pipeline and the crossing
+set entries [get_cells u_missbuf.*]
+set srams [get_cells *.u_macro]
+set hold_copies [get_cells u_*.hold*]
+set synchronizers [get_cells {*_fifo.u_?ptr_sync.sync_stage1* *.u_state_sync.sync_stage1*}]
+set fifo_words [get_cells *_fifo.g_word*.word*]
+
+group_path -name ordering_loop -to $entries
+group_path -name sram_read -from $srams
+group_path -name egr_ready -from [get_ports egr_ready]
+group_path -name hold_fanout -from $hold_copies
+group_path -name crossing -to $synchronizers
+group_path -name crossing -from $fifo_words
+
+puts "\nBy group"
+foreach group {ordering_loop sram_read egr_ready hold_fanout crossing core_clk fabric_clk} {
+  puts [summarize $group max]
+}
+
+foreach group {ordering_loop sram_read egr_ready hold_fanout crossing core_clk fabric_clk} {
+  puts "\n=== $group"
+  report_checks -path_group $group -path_delay max -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 1
+}
