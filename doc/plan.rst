@@ -66,11 +66,14 @@ after placement with repair (tap cells left out), at two sizes:
 MISS_ENTRIES  Synthesized cells   Placed cells
 ============  ==================  ===============
 16            54,505              53,266
-12            49,542              48,127
+12            50,271              49,403
 ============  ==================  ===============
 
-Each entry costs about (53,266 - 48,127) / 4 = 1,285 placed cells, so 12
-entries come nearest to 48,000 (13 would give about 49,400). The block
+Each entry costs about (53,266 - 49,403) / 4 = 966 placed cells, so 12
+entries, the smallest size accepted, come nearest to 48,000 (13 would give
+about 50,400). The block stays 1,403 cells (3%) above the planned figure; we
+neither pad nor cut function to close that gap. The runs behind the table are
+recorded in ``runs/``. The block
 therefore ships with 12 entries, and ``make test-sizes`` repeats the credits
 case at 12, 16 and 20. The miss tolerance is 12 pending misses plus the two
 skid words.
@@ -652,3 +655,62 @@ after its reset pin rises.
 No port accepts a transfer while the logic behind it is in reset: the
 handshake outputs are gated by the reset pins, and the flops stay cleared
 until the synchronizer releases them.
+
+Timing budget at SS
+-------------------
+
+A flop costs about 60 ps from clock to Q and 35 ps of setup at SS, and a
+two-input gate about 25 ps, so a 1,176 ps cycle less 35 ps of uncertainty
+holds some 30 gate levels. The SRAMs give ``rd_out`` 218 ps after the clock
+in their typical view, 240 ps with the 10% derate.
+
+=====================  ===========================================================
+Path                   Plan
+=====================  ===========================================================
+``egr_ready`` in       765 ps of input delay leave about 270 ps after uncertainty,
+                       setup, the port-register offset and OCV. The pin reaches
+                       only the egress read pointer, count and ``egr_valid``.
+``egr_*`` out          flop and a 3:1 mux by a one-hot read pointer
+``req_*`` in,          skid flops only; ``req_ready`` from a flop through the
+``req_ready`` out      reset gate
+``walk_*``             fabric-side flops only
+``irq``                straight from a flop
+SRAM read              240 ps to ``rd_out``, wire, then the tag compare in CMP
+ordering loop          one cycle: compare, decide, free select from a registered
+                       free vector, entry write
+hold fan-out           register copies near their loads, never reading
+                       ``egr_ready``
+=====================  ===========================================================
+
+Paths through the ORD decision keep at least 60 ps of setup slack at SS in the
+base revision. The late change adds a term to that decision inside a frozen
+placement, and one more gate with its wire costs about that much.
+
+Floorplan, power and clock
+--------------------------
+
+The block is flat: a partition boundary would cut the hit pipeline or the
+ordering loop. The outline is a 2:1 rectangle, long side east-west, sized by
+the flow for 52% starting utilization. Requests enter on the west edge and
+leave on the east edge, and the walk master, the interrupt, clocks and resets
+sit on the north edge, with the test pins in the south-west corner.
+
+The ten lookup macros stand in one band along the south edge, west to east:
+the descriptor pair, the two sub-window pairs (the 256x64 macros stacked in
+twos to the 84 um of a 256x128), then ways 0 to 3. All pins of a macro are on
+one vertical edge, so neighbours are mirrored (MY and R0) around shared pin
+channels. The two pointer-cache macros stand at the north edge, mirrored
+around one channel, near the walk pins. A soft placement blockage north-east
+of the band keeps whitespace near the ORD stage for the late change. Macros
+are placed by ``flow/floorplan.tcl`` and pins by ``flow/pins.tcl``, both
+finding objects by name.
+
+M1 and M2 carry the rails, M5 and M6 the lower straps and the macro grid over
+the SRAMs' M4 supply bars, and M7 to M9 the upper straps, with the block's
+supply pins on M9. Signals route on M2 to M7.
+
+The clock trees come in the next stage of the flow, which is not built yet.
+The core_clk tree is to take the SRAM clock pins on the register tree, and
+the fabric_clk tree is to stay near the walk bridge in the north. The flow is flat, so
+sign-off's own timing is the flat timing and no separate flat-timing script
+is needed.

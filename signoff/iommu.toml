@@ -63,3 +63,43 @@ scheme = "other"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes each reset pin around its reset_sync so that scan controls every reset"
+
+# The shift mode keeps the functional budgets, so that every port stays timed
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "egr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.765]
+output_ns = [0.0, 0.765]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "walk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# Scan ports, south-west, against core_clk in both modes
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

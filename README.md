@@ -13,11 +13,40 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from commit `873dee0`: the CI run in a clean clone (`bash .ci/run`)
+and the placed database it built (`runs/place-12-entries.rst`). Timing is
+after placement with ideal clocks, not sign-off timing.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | WNS -26.1 ps after placement (within the 59 ps allowed at this stage) | place-12 (CI) |
+| Fabric clock at SS | 1,250 ps | WNS +60.8 ps after placement | place-12 (CI) |
+| Hold at SS and FF | met | +15.9 ps (core) and +22.2 ps (fabric) at SS after placement; FF not run | place-12 (CI) |
+| Hit throughput | 1 translation per cycle | 1.000 | bench run `workload` |
+| Hit latency | at most 6 cycles | 5 | bench run `workload` |
+| Placed cells | about 48,000 | 49,403 at MISS_ENTRIES 12 | place-12 (CI) |
+| SRAM macros | 12 | 12 | place-12 (CI) |
+| SLVT share | at most 25% | 10.5% | place-12 (CI) |
+| Outline | 2:1, long side east-west, 52% at start | 269.67 x 134.83 um, 53% after placement | place-12 (CI) |
+| Signal layers | M1 to M7, grid on M8 and M9 | set in the flow (M2 to M7); not routed yet | flow/config.mk |
+| Static IR drop | within 3% per rail | not measured yet | |
+| Mutants | 85% and 70% | 30 of 30 and 20 of 20 | signoff mutants |
+| Coverage | 90% lines and branches | 100% and 100% | signoff coverage |
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. Closed so far: the specification, the RTL
+of every unit at full size with all 12 macros, the cycle-accurate reference
+model, the self-checking bench (11 runs, mutants and coverage pass), the two
+Murphi models, the constraints of both modes, and the flow through detailed
+placement with its floorplan check and `signoff run --early`.
+
+Open: scan stitching, clock trees, routing, fill and GDS, and so every check
+of a whole `signoff run` (timing with parasitics at every corner, power and
+IR drop, DRC and LVS, equivalence, gate-level simulation, crossings). The
+ordering loop's 60 ps reserve for the late change is not yet shown (49.4 ps
+after placement). The late change (`iommu_eco`) is not started. The RTL is
+not frozen.
 
 ## Using the repository
 
