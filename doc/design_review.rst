@@ -113,7 +113,10 @@ Findings
      - The crossing state machine stops both halves, clears the pointers only
        after the other half is seen stopped, and restarts only when both
        pointers are seen clear.
-     - run ``fabric_reset`` (reset at several offsets)
+     - run ``fabric_reset`` (reset at several offsets). The bench runs
+       without delays, so it shows the protocol, not the skew between two
+       synchronizers; the structure is left to the ``crossings`` check,
+       which has not run yet.
    * - M1
      - A read waits in the fabric half's AR register with walk_arready low
        across a core reset and is accepted after the crossing restarts. Its
@@ -130,5 +133,6 @@ Findings
      - medium
      - Paths through the ORD decision keep 60 ps of setup slack at SS in the
        base revision.
-     - not built yet: a timing check on the placed and routed base and a
-       trial of the late change
+     - open: 49.4 ps after placement with ideal clocks
+       (``runs/place-12-entries.rst``); the routed figure and a trial of
+       the late change are not built yet
