@@ -682,6 +682,10 @@ hold fan-out           register copies near their loads, never reading
                        ``egr_ready``
 =====================  ===========================================================
 
+In the shift mode every port keeps its functional budget. ``scan_in`` and
+``scan_out`` have 200 ps each way against core_clk, a figure of our own,
+since the requirements give none.
+
 Paths through the ORD decision keep at least 60 ps of setup slack at SS in the
 base revision. The late change adds a term to that decision inside a frozen
 placement, and one more gate with its wire costs about that much.
@@ -700,8 +704,9 @@ the descriptor pair, the two sub-window pairs (the 256x64 macros stacked in
 twos to the 84 um of a 256x128), then ways 0 to 3. All pins of a macro are on
 one vertical edge, so neighbours are mirrored (MY and R0) around shared pin
 channels. The two pointer-cache macros stand at the north edge, mirrored
-around one channel, near the walk pins. A soft placement blockage north-east
-of the band keeps whitespace near the ORD stage for the late change. Macros
+around one channel, near the walk pins. The placer puts the miss buffer north-east of the band, between the ways
+and the egress buffer, and a soft placement blockage of 30 by 16.2 um beside
+it keeps whitespace for the late change. Macros
 are placed by ``flow/floorplan.tcl`` and pins by ``flow/pins.tcl``, both
 finding objects by name.
 

@@ -39,12 +39,12 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_addr_fifo.w_gray", "u_addr_fifo.r_gray", "u_data_fifo.w_gray", "u_data_fifo.r_gray"]
-reason = "Gray pointers of the two walk FIFOs, each into a sync_2ff of the other domain"
+from = ["u_addr_fifo.w_*", "u_addr_fifo.r_*", "u_data_fifo.w_*", "u_data_fifo.r_*"]
+reason = "Gray pointers of the two walk FIFOs, each into a sync_2ff of the other domain; synthesis may merge a pointer's top Gray bit with the binary count's, hence w_* and r_*"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_walker.state", "u_walk_bridge.state"]
+from = ["u_walker.core_state", "u_walk_bridge.fabric_state"]
 reason = "Gray-coded crossing states of the two FIFO halves, each into a sync_2ff"
 
 [[crossing]]
