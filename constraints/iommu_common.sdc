@@ -43,10 +43,22 @@ set_output_delay {*}$fabric -max 560 $walk_outputs
 set_output_delay {*}$fabric -min 0 $walk_outputs
 
 # Test, south-west
-set_input_delay {*}$core -max 200 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 200 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 22 hold the core_clk flops and chain 23 the fabric_clk flops,
+# so each chain's ports count against its own clock.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 200 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 200 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$fabric -max 200 [get_ports {scan_in[23]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$fabric -max 200 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 
 # Asynchronous resets
 # The reset pins assert at any time and are released through reset_sync,

@@ -122,16 +122,20 @@ grid up to those points comes on top and has to be budgeted at the chip level.
 Feed points
 ~~~~~~~~~~~
 
-.. note::
+The block's supply pins are its M9 straps, 1.6 um wide on a 21.6 um pitch,
+running north-south across the whole core. The chip grid is expected to land
+on them at the points below, one bump of each rail on every third strap, 64.8
+um apart in x and 45 um apart in y, with the VSS column 18.4 um east of the
+VDD column. The IR-drop figure of the sign-off run is measured from exactly
+these points. Fewer points, or points elsewhere, need a new analysis. The
+coordinates hold for the outline at RTL freeze.
 
-   The bump or strap points at which VDD and VSS enter the block are stated
-   with the IR-drop analysis and are given in the block's sign-off
-   configuration. This table is filled from there.
-
-======  ======  ========  ========
-Net     Layer   x (um)    y (um)
-======  ======  ========  ========
-======  ======  ========  ========
+======  ======  ==============================  =====================
+Net     Layer   x (um)                          y (um)
+======  ======  ==============================  =====================
+VDD     M9      12.92, 77.72, 142.52, 207.32    22.5, 67.5, 112.5
+VSS     M9      31.32, 96.12, 160.92, 225.72    22.5, 67.5, 112.5
+======  ======  ==============================  =====================
 
 SRAM models
 -----------

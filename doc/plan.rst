@@ -44,6 +44,17 @@ resets synchronously from the synchronized reset of its domain. With
 ``test_mode`` high the reset synchronizers pass the reset pin straight
 through, so that scan controls every reset.
 
+The flow stitches the chains by location after detailed placement
+(``flow/scan_stitch.tcl``), so that the chain nets do not pull the placement. Chains 0 to 22 hold the 8,405 core_clk flops,
+about 365 each, and chain 23 the 459 fabric_clk flops, so no chain crosses a
+domain and none exceeds 500 flops. Each chain runs north through the west
+half of its strip of the core and back south through the east half, so both
+of its ends lie near the test pins. ``scan_in[k]`` feeds the ``SI`` pin of
+chain k's first flop and each ``QN`` feeds the next ``SI``. The ASAP7 scan
+flop has only an inverted output, so the data inverts at every stage, and a
+chain of odd length shows the loaded pattern inverted at ``scan_out[k]``.
+Synchronizer stages are not scan flops, so no chain ends on one.
+
 Parameters
 ----------
 
@@ -683,8 +694,9 @@ hold fan-out           register copies near their loads, never reading
 =====================  ===========================================================
 
 In the shift mode every port keeps its functional budget. ``scan_in`` and
-``scan_out`` have 200 ps each way against core_clk, a figure of our own,
-since the requirements give none.
+``scan_out`` have 200 ps each way against the clock of their chain (core_clk
+for chains 0 to 22, fabric_clk for chain 23), a figure of our own, since the
+requirements give none.
 
 Paths through the ORD decision keep at least 60 ps of setup slack at SS in the
 base revision. The late change adds a term to that decision inside a frozen

@@ -51,11 +51,35 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 
-# Placement
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PLACE_DENSITY        = 0.62
-export GPL_TIMING_DRIVEN    = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Placement. The routability mode found the congestion below its target at
+# its first check and changed nothing, so it is off: cell count and slack
+# came out the same and placement took 3 minutes less.
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan chains are stitched by location after detailed placement. Stitched
+# after the first global placement, the chain nets pulled the flops into
+# strips and the placed core_clk WNS fell from -26 to -168 ps.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree. Repair runs in our own hook, after the SDC has been read again
+# against the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export IOMMU_FLOW_SDC         = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+export TNS_END_PERCENT        = 100
+
+# Final. The SRAM views are abstracts without a layout.
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Reports come from the project's own scripts, which saves up to 2 minutes a
+# stage.
+export SKIP_REPORT_METRICS = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/upper_layer_rc.tcl

@@ -6,9 +6,9 @@ PLACED_DB = build/flow/results/asap7/iommu/base/3_place.odb
 
 .PHONY: ci signoff-function signoff-early
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, mutants and coverage on the RTL
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # constraints and taps on the placed database
 signoff-early: flow-place
@@ -17,4 +17,5 @@ signoff-early: flow-place
 # Every step runs, and the last line counts them
 ci:
 	scripts/ci_steps.sh lint signoff-function test-sizes fourstate fourstate-selftest \
-	  flow-place signoff-early check-floorplan check-floorplan-selftest
+	  flow-place signoff-early check-floorplan check-floorplan-selftest \
+	  check-scan check-scan-selftest

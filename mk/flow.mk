@@ -21,8 +21,8 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report flow-image \
-	check-floorplan check-floorplan-selftest flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-report flow-image \
+	check-floorplan check-floorplan-selftest check-scan check-scan-selftest flow-clean
 
 # Flow stages, each saving its database under build/flow/results. Scan
 # flops replace the plain ones in the synthesized database, in a session of
@@ -41,6 +41,16 @@ flow-floorplan: flow-synth
 
 flow-place: flow-synth
 	$(ORFS) place
+
+flow-cts: flow-place
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+# Fill, final report and GDS
+flow-final: flow-route
+	$(ORFS) finish
 
 # Cell counts at synthesis, floorplan and placement, and timing by group
 flow-report: flow-place
@@ -86,6 +96,22 @@ check-floorplan-selftest: flow-place
 	grep -q "FAIL MAX_ROUTING_LAYER is 'M8'" $(FLOW_CHECKS)/faulty_config.txt
 	grep -q "FAIL CORE_ASPECT_RATIO is '1.0'" $(FLOW_CHECKS)/faulty_config.txt
 	@echo "check-floorplan-selftest: both faulty inputs were caught"
+
+# Scan targets on the placed database: chains by domain, length, every flop
+# once. The self-test moves one scan input across the domains.
+check-scan: flow-place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) $(PROJECT_DIR)/scripts/check_scan.tcl
+
+check-scan-selftest: flow-place
+	mkdir -p $(FLOW_CHECKS)
+	FAULT_DB_IN=$(FLOW_RESULTS)/3_place.odb FAULT_DB_OUT=$(FLOW_CHECKS)/faulty_scan.odb \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/scan_faults.tcl
+	if CHECK_DB=$(FLOW_CHECKS)/faulty_scan.odb \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_scan.tcl > $(FLOW_CHECKS)/faulty_scan.txt; then \
+	  echo "check-scan passed a faulty database"; exit 1; fi
+	grep -q "FAIL chain 0 is clocked from 'core_clk,fabric_clk'" $(FLOW_CHECKS)/faulty_scan.txt
+	grep -q "scan flops are on no chain" $(FLOW_CHECKS)/faulty_scan.txt
+	@echo "check-scan-selftest: the faulty chain was caught"
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

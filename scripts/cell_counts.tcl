@@ -1,6 +1,4 @@
-# Cell counts, area and threshold-voltage shares of one database.
-# Environment: COUNT_DB (the database), SLVT_LIMIT (percent, optional: exits
-# non-zero above it).
+# Cell counts, area and Vt shares of a database (COUNT_DB), failing above SLVT_LIMIT percent SLVT
 
 read_db $::env(COUNT_DB)
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
-# Holds a placed database and the flow settings to the floorplan targets.
-# Environment: CHECK_DB (the database), CHECK_CONFIG (the flow's config.mk).
-# Exits non-zero on any miss.
+# Floorplan targets on a placed database (CHECK_DB) and the flow settings (CHECK_CONFIG)
 
+# The core is sized at 52% from the scan netlist. Taps, tie cells and repair
+# buffers may add up to 8 points by the time a database is checked.
 set utilization_target 52.0
 set utilization_below 2.0
 set utilization_above 8.0

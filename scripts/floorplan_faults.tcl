@@ -1,12 +1,10 @@
-# A copy of a placed database with three floorplan faults, for the check's
-# self-test: a request pin on the east edge, a way turned to MY, and a cell
-# moved into an SRAM keep-out.
-# Environment: FAULT_DB_IN, FAULT_DB_OUT.
+# A copy of a placed database (FAULT_DB_IN to FAULT_DB_OUT) with floorplan faults for the check's self-test
 
 read_db $::env(FAULT_DB_IN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
+# Request pin on the east edge
 set bterm [$block findBTerm req_valid]
 set pin [lindex [$bterm getBPins] 0]
 set box [$pin getBBox]
@@ -16,13 +14,16 @@ set pin [odb::dbBPin_create $bterm]
 odb::dbBox_create $pin $layer [expr {[$die xMax] - [$box dx]}] [$box yMin] [$die xMax] [$box yMax]
 $pin setPlacementStatus PLACED
 
+# Way 0 turned in place
 set way [$block findInst u_tlb.u_way0.u_macro]
-set place [$way getBBox]
+set west [[$way getBBox] xMin]
 $way setPlacementStatus PLACED
 $way setOrient MY
-$way setLocation [$place xMin] [$place yMin]
+lassign [$way getLocation] x y
+$way setLocation [expr {$x + $west - [[$way getBBox] xMin]}] $y
 $way setPlacementStatus FIRM
 
+# A cell in the keep-out west of way 0
 set macro [[$way getBBox] xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isCore] && ![string match TAPCELL* [[$inst getMaster] getName]]} {

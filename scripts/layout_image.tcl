@@ -1,5 +1,4 @@
-# Picture of a placed database: cells, macros, pins and the upper grid.
-# Environment: IMAGE_DB, IMAGE_FILE.
+# Picture of a placed database (IMAGE_DB) as IMAGE_FILE
 
 read_db $::env(IMAGE_DB)
 

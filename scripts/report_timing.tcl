@@ -1,6 +1,4 @@
-# Worst paths by clock and by group on a placed database, at SS in the
-# functional mode, with placement parasitics.
-# Environment: REPORT_DB (the database), FLOW_HOME.
+# Worst paths by clock and by group of a placed database (REPORT_DB), at SS in the functional mode
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7

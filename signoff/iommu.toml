@@ -96,10 +96,27 @@ output_ns = [0.0, 0.590]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
-# Scan ports, south-west, against core_clk in both modes
+# Scan ports, south-west, against their chain's clock in both modes
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.0, 0.200]
 output_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+# Supply feed: chip integration lands one bump of each rail on every third
+# M9 strap, 64.8 um apart in x and 45 um in y, with the two rails' bumps
+# staggered by 18.4 um. doc/integration.rst gives the same points.
+[power]
+sources.VDD = [
+  ["M9", 12.92, 22.5], ["M9", 12.92, 67.5], ["M9", 12.92, 112.5],
+  ["M9", 77.72, 22.5], ["M9", 77.72, 67.5], ["M9", 77.72, 112.5],
+  ["M9", 142.52, 22.5], ["M9", 142.52, 67.5], ["M9", 142.52, 112.5],
+  ["M9", 207.32, 22.5], ["M9", 207.32, 67.5], ["M9", 207.32, 112.5],
+]
+sources.VSS = [
+  ["M9", 31.32, 22.5], ["M9", 31.32, 67.5], ["M9", 31.32, 112.5],
+  ["M9", 96.12, 22.5], ["M9", 96.12, 67.5], ["M9", 96.12, 112.5],
+  ["M9", 160.92, 22.5], ["M9", 160.92, 67.5], ["M9", 160.92, 112.5],
+  ["M9", 225.72, 22.5], ["M9", 225.72, 67.5], ["M9", 225.72, 112.5],
+]
