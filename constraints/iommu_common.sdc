@@ -65,8 +65,10 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 # which passes them straight on in test mode. Their input delay only names a
 # clock, every path from them is bounded to one core_clk period instead, and
 # hold does not apply.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+# The delay names the clock alone. With a reference pin, the tree's latency
+# would count on the launch side, which the max delay below does not offset.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
