@@ -688,7 +688,12 @@ Path                   Plan
 ``irq``                straight from a flop
 SRAM read              240 ps to ``rd_out``, wire, then the tag compare in CMP
 ordering loop          one cycle: compare, decide, free select from a registered
-                       free vector, entry write
+                       free vector, entry write. A walk completion enters it from
+                       the response beat or the abort, never from the
+                       pointer-cache lookup.
+fill update            the walker registers the set of the next cycle's fill, so
+                       the set decode and the victim choice over the 256 sets
+                       start from flops
 hold fan-out           register copies near their loads, never reading
                        ``egr_ready``
 =====================  ===========================================================
@@ -726,8 +731,28 @@ M1 and M2 carry the rails, M5 and M6 the lower straps and the macro grid over
 the SRAMs' M4 supply bars, and M7 to M9 the upper straps, with the block's
 supply pins on M9. Signals route on M2 to M7.
 
-The clock trees come in the next stage of the flow, which is not built yet.
-The core_clk tree is to take the SRAM clock pins on the register tree, and
-the fabric_clk tree is to stay near the walk bridge in the north. The flow is flat, so
-sign-off's own timing is the flat timing and no separate flat-timing script
-is needed.
+The egress buffer's flops are held in a 20 um strip along the east edge by a
+placement region (``flow/floorplan.tcl``), so that ``egr_ready`` reaches its
+read pointer, count and valid flops over a short wire and the ``egr_*``
+outputs leave from flops next to their pins.
+
+Both clock trees are built by the flow's tree builder from BUFx12 cells, with
+wire estimates for M5. The tree builder puts macro clock pins on a tree of
+their own, which would clock the SRAMs well before the flops that read them.
+``flow/cts_pre.tcl`` therefore takes the twelve SRAM clock pins off the net,
+and ``flow/cts_post.tcl`` hangs each on the nearest ungated core_clk leaf
+once the tree is built, so an SRAM is clocked with the flops around it. The
+clock gates sit on a tree of their own, and the builder balances the gated
+flops against the free ones. The fabric_clk tree serves only the walk bridge
+and the fabric half of the two FIFOs in the north-east. Nets of either tree
+that drive no register are trunks and get a rule of double width and
+spacing.
+
+After the tree, ``cts_post.tcl`` sets ``clock_tree_built``, reads the SDC
+again so that the port budgets count from the registers' mean arrival, and
+repairs setup and hold at the slow and fast corners together, with 10 ps of
+hold margin. ``scripts/clock_report.tcl`` gives the insertion delay, skew and
+the port registers' largest offset from the mean at each corner.
+
+The flow is flat, so sign-off's own timing is the flat timing and no separate
+flat-timing script is needed.

@@ -326,6 +326,7 @@ module iommu_walker
 
   // slots
   logic [WALK_SLOTS-1:0] fill_pick;
+  logic [WALK_SLOTS-1:0] fill_v_next;
   logic [WALK_SLOTS-1:0] request_clk;
   logic [WALK_SLOTS-1:0] pointer_clk;
   logic [WALK_SLOTS-1:0] result_clk;
@@ -428,7 +429,14 @@ module iommu_walker
       end
     end
 
-    assign slot_completing[k] = slot_state[k] != S_DONE && next_state == S_DONE;
+    // result_load is set on exactly the moves into DONE. Taking the completion
+    // from it keeps the pointer-cache hit, which only picks an AR state, out
+    // of the miss buffer's ordering loop.
+    assign slot_completing[k] = result_load;
+
+    // Fill pending after this edge. A slot outside DONE holds no fill flags,
+    // and a slot with a fill not yet issued stays in DONE.
+    assign fill_v_next[k] = (result_load && result_next.cause == 3'd0) || (fill_v[k] && !(fill_issue && fill_pick[k]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -510,7 +518,25 @@ module iommu_walker
   assign fill_slot = encode(fill_pick);
   assign fill_request = request[fill_slot];
   assign fill_result = slot_result[fill_slot];
-  assign fill_set = fill_request.page[7:0] ^ fill_request.stream;
+
+  // The set of the fill is picked a cycle ahead and registered, so that the
+  // set decode and the victim choice over 256 sets in the translation cache
+  // start from flops. A slot's request does not change while it has a fill.
+  // verilator lint_off UNUSEDSIGNAL
+  walk_request_t fill_request_next;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [7:0]    fill_set_q;
+
+  assign fill_request_next = request[encode(lowest(fill_v_next))];
+
+  always_ff @(posedge clk) begin
+    fill_set_q <= fill_request_next.page[7:0] ^ fill_request_next.stream;
+  end
+
+  assign fill_set = fill_set_q;
+
+  a_fill_set: assert property (@(posedge clk) disable iff (!rst_n) !fill_valid || fill_set == (fill_request.page[7:0] ^ fill_request.stream));
+
   assign fill_word.zero = '0;
   assign fill_word.key = fill_result.key;
   assign fill_word.cache = fill_result.cache;
