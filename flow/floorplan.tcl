@@ -114,3 +114,22 @@ set whitespace_west [expr {$way_east + 2 * $halo}]
 set whitespace_south [expr {$band_top + 2 * $halo}]
 create_blockage -region [list $whitespace_west $whitespace_south \
   [expr {$whitespace_west + 30.0}] [expr {$whitespace_south + 16.2}]] -soft
+
+# Egress buffer along the east edge
+# egr_ready reaches the egress read pointer, count and valid flops through a
+# few gates, and egr_* leave from the entry flops, so the egress flops are
+# held in a strip at the east edge, next to their pins. Without it they sat
+# 100 um west of the pins and egr_ready missed by 59 ps after the tree.
+set egress_west [expr {$core_right - 20.0}]
+set egress_region [odb::dbRegion_create $block egress]
+odb::dbBox_create $egress_region [expr {round($egress_west * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($core_top * $dbu)}]
+set egress_group [odb::dbGroup_create $egress_region egress]
+set egress_flops 0
+foreach inst [$block getInsts] {
+  if {[string match u_egress.* [$inst getName]]} {
+    $egress_group addInst $inst
+    incr egress_flops
+  }
+}
+utl::info FLW 912 "$egress_flops egress cells held east of x = [format %.1f $egress_west] um."

@@ -53,13 +53,18 @@ proc port_registers {} {
       continue
     }
     if {[get_property $port direction] eq "input"} {
-      set pins [all_fanout -from $port -endpoints_only -flat]
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      set side endpoint
     } else {
-      set pins [all_fanin -to $port -startpoints_only -flat]
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+      set side startpoint
     }
-    foreach pin $pins {
-      set inst [get_full_name [get_cells -of_objects $pin]]
-      dict set found $inst 1
+    foreach path $paths {
+      set pin [get_property $path $side]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      dict set found [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
   return [dict keys $found]
