@@ -1,5 +1,7 @@
 # Clock tree: SRAM clock pins onto register leaves, budgets from the tree, repair
 
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 set block [ord::get_db_block]
 
 # Clock tree nets by a walk from the clock ports
