@@ -133,6 +133,7 @@ Findings
      - medium
      - Paths through the ORD decision keep 60 ps of setup slack at SS in the
        base revision.
-     - open: 49.4 ps after placement with ideal clocks
-       (``runs/place-12-entries.rst``); the routed figure and a trial of
-       the late change are not built yet
+     - open: +110.9 ps after placement with ideal clocks and +86.1 ps after
+       the clock tree, both with placement parasitics, once the pointer-cache
+       hit was taken out of the loop (``runs/full-first.rst``); no routed
+       figure and no trial of the late change yet

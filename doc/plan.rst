@@ -45,14 +45,17 @@ resets synchronously from the synchronized reset of its domain. With
 through, so that scan controls every reset.
 
 The flow stitches the chains by location after detailed placement
-(``flow/scan_stitch.tcl``), so that the chain nets do not pull the placement. Chains 0 to 22 hold the 8,405 core_clk flops,
-about 365 each, and chain 23 the 459 fabric_clk flops, so no chain crosses a
-domain and none exceeds 500 flops. Each chain runs north through the west
-half of its strip of the core and back south through the east half, so both
-of its ends lie near the test pins. ``scan_in[k]`` feeds the ``SI`` pin of
-chain k's first flop and each ``QN`` feeds the next ``SI``. The ASAP7 scan
-flop has only an inverted output, so the data inverts at every stage, and a
-chain of odd length shows the loaded pattern inverted at ``scan_out[k]``.
+(``flow/scan_stitch.tcl``), so that the chain nets do not pull the placement.
+Chains 0 to 22 hold the 8,413 core_clk flops, about 366 each, and chain 23 the
+459 fabric_clk flops, so no chain crosses a domain and none exceeds 500
+flops. Each chain runs north through the west half of its strip of the core
+and back south through the east half, so both of its ends lie near the test
+pins. Once the clock tree is built, ``flow/scan_reorder.tcl`` regroups each
+chain's flops by clock leaf, which leaves far fewer links between leaves for
+the hold repair. ``scan_in[k]`` feeds the ``SI`` pin of chain k's first flop
+and each ``QN`` feeds the next ``SI``. The ASAP7 scan flop has only an
+inverted output, so the data inverts at every stage, and a chain of odd
+length shows the loaded pattern inverted at ``scan_out[k]``.
 Synchronizer stages are not scan flops, so no chain ends on one.
 
 Parameters

@@ -74,6 +74,14 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
+# Global route. The tree's repair meets setup and hold with placement
+# parasitics, so the flow repairs nothing more here. With global-route
+# parasitics the hold repair saw a 377 ps miss on a payload flop that the
+# placement estimate does not show, and chains of up to 37 hold buffers on
+# functional paths took 261 ps of setup from the ordering loop. The last
+# misses are mended by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final. The SRAM views are abstracts without a layout.
 export GDS_ALLOW_EMPTY = fakeram.*
 

@@ -10,9 +10,20 @@ place-12 scratch    3_place      12       -33.9 / -5,893 ps   +69.6 ps     +10.6
                                                                                                           scan swap
 place-12 (CI)       3_place      12       -26.1 / -1,814 ps   +60.8 ps     +15.9 ps      n/a       n/a    49,403 cells,
                                                                                                           17,880 um2 (53%)
+scan-stitch         3_place      12       -167.6 / -229,559   +64.9 ps     +23.8 ps      n/a       n/a    chains stitched
+(stopped)                                 ps                                                              before placement
+cts-first           4_1 tree,    12       -70.1 / -36,725 ps  +28.7 ps     -102.2 ps     n/a       n/a    tree before repair
+(stopped)           no repair
+full-first          3_place      12       +40.2 / 0 ps        +69.0 ps     -3.3 ps       n/a       n/a    48,184 cells
+full-first          4_cts        12       +30.3 / 0 ps        +37.8 ps     +18.9 ps      n/a       n/a    52,182 cells
+full-first          5_1 grt      12       -261.6 / -3,523 ps  +37.8 ps     +26.6 ps      0         n/a    52,619 cells
+full-first          5_2 route    12       not timed           not timed    not timed     0         31994  first iteration,
+(stopped)                                                                                                 stopped in the next
 ==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
 
-All timing is at SS in the functional mode after placement, with placement
-parasitics and ideal clocks. No run has reached global routing, so overflow
-and DRC have no figure yet. Records: ``place-16-entries.rst``,
-``place-12-entries.rst`` and ``mutants-first.rst``.
+All timing is at SS in the functional mode with placement parasitics, from
+``scripts/report_timing.tcl``: with ideal clocks up to placement and
+propagated clocks from the tree on. The DRC column is the detailed router's
+own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
+``mutants-first.rst``, ``scan-stitch.rst``, ``cts-first.rst`` and
+``full-first.rst``.
