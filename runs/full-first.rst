@@ -58,8 +58,30 @@ ECO.
 
 The first detailed route of that database had 31,994 violations after its
 first iteration (52 minutes on 10 threads, with other runs beside it) and
-needed about 65 minutes for each further one. It was stopped, global
-routing was run again without the repair, and detailed routing was bounded
-to its first iteration on the command line
-(``DETAILED_ROUTE_END_ITERATION=1``) so that this pass reaches a GDS. That
-setting is not committed, and a database routed so is not clean.
+needed about 65 minutes for each further one. It was stopped, and global
+routing was run again without the repair (commit ``404ae32``). Timing then
+stays as after the tree: core_clk +30.3 ps setup and +18.9 ps hold, the
+ordering loop +86.1 ps, with placement parasitics and no overflow.
+
+The second detailed route was given ``DETAILED_ROUTE_END_ITERATION=1`` on
+the command line, to reach a GDS in this pass, but that setting still runs
+two iterations. Its first took 46 minutes on 12 threads and left 32,016
+violations, nearly the same as before::
+
+    Viol/Layer     M2     M3     M4     M5
+    eolKeepOut   7272   1053    930    163
+    Recheck      3345   2341    743    113
+    Short        2036   1127    491    449
+    Rect Only     540    464   1635   1698
+    Metal Spac    582   1937   1115    625
+
+The second iteration had not ended when the pass was stopped, so this pass
+has no routed database, no GDS and no sign-off run. Where the 3,300
+``Rect Only`` markers on M4 and M5 and the 7,272 end-of-line keep-outs on M2
+lie was not read in this pass. The clock trunks' double-width rule and the
+pin access of densely placed cells are the first suspects, to be read in the
+router's report before the next route.
+
+The scan shift simulation (``make scan-shift``) passes on the netlist written
+from the globally routed database, with the tree, the regrouped chains and
+the hold buffers: ``SCAN PASS 24 chains 8872 flops`` in 91 s.

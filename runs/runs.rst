@@ -19,6 +19,10 @@ full-first          4_cts        12       +30.3 / 0 ps        +37.8 ps     +18.9
 full-first          5_1 grt      12       -261.6 / -3,523 ps  +37.8 ps     +26.6 ps      0         n/a    52,619 cells
 full-first          5_2 route    12       not timed           not timed    not timed     0         31994  first iteration,
 (stopped)                                                                                                 stopped in the next
+full-first          5_1 grt, no  12       +30.3 / 0 ps        +37.8 ps     +18.9 ps      0         n/a    52,619 cells
+                    repair
+full-first          5_2 route    12       not timed           not timed    not timed     0         32016  first iteration,
+(stopped)                                                                                                 stopped in the next
 ==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
