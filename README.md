@@ -58,8 +58,8 @@ views and `make signoff` are written but have not run on a routed database.
 The late change (`iommu_eco`) is not started.
 
 The RTL is frozen at commit `eb8e5d2`. Synthesized, it gives 49,596 cells of 16,786 um2, and the flow sizes the
-die to 269.31 x 134.66 um (36,265 um2) at 52% starting utilization, 52.4%
-after placement. After freeze, an RTL
+die to 269.31 x 134.66 um (36,265 um2) with a core of 260.66 x 130.14 um
+(33,922 um2), at 52% starting utilization and 52.4% after placement. After freeze, an RTL
 change needs a reason from a report, a review finding or a failing test,
 written in its commit message.
 
