@@ -84,4 +84,10 @@ router's report before the next route.
 
 The scan shift simulation (``make scan-shift``) passes on the netlist written
 from the globally routed database, with the tree, the regrouped chains and
-the hold buffers: ``SCAN PASS 24 chains 8872 flops`` in 91 s.
+the hold buffers: ``SCAN PASS 24 chains 8872 flops`` in 91 s. Its self-test
+(``make scan-shift-selftest``) on the same netlist caught both broken copies
+by name, chain 23 with a scan input tied low and chain 7 with a scan enable
+tied low.
+
+``signoff run --only size`` on the synthesized netlist passed, with
+``synth_cells`` at 49,584 against the ceiling of 96,000.
