@@ -92,6 +92,15 @@ therefore ships with 12 entries, and ``make test-sizes`` repeats the credits
 case at 12, 16 and 20. The miss tolerance is 12 pending misses plus the two
 skid words.
 
+The frozen RTL (with the fill set registered in the walker) synthesizes to
+49,596 cells and places 48,184. Placed cells are the standard cells of a
+database without its tap, filler and decap cells and without the macros, so
+clock-tree, repair and tie cells count. After the tree and its hold repair
+the count is 52,182. The count is reported against the planned 48,000 and is
+no pass or fail target, since the requirements give cell counts as
+estimates. The floorplan targets are checked on the final database with its
+filler and decap cells removed.
+
 Formats
 -------
 
