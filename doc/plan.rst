@@ -52,7 +52,11 @@ flops. Each chain runs north through the west half of its strip of the core
 and back south through the east half, so both of its ends lie near the test
 pins. Once the clock tree is built, ``flow/scan_reorder.tcl`` regroups each
 chain's flops by clock leaf, which leaves far fewer links between leaves for
-the hold repair. ``scan_in[k]`` feeds the ``SI`` pin of chain k's first flop
+the hold repair. Within a leaf the flops follow nearest first, and the next
+leaf is the one closest to the chain's end so far. A hop that still spans
+more than 30 um, such as the entry from a test pin, is cut into pieces of at
+most 30 um by buffers, so that no flop output drives a long scan wire beside
+its functional loads. ``scan_in[k]`` feeds the ``SI`` pin of chain k's first flop
 and each ``QN`` feeds the next ``SI``. The ASAP7 scan flop has only an
 inverted output, so the data inverts at every stage, and a chain of odd
 length shows the loaded pattern inverted at ``scan_out[k]``.
@@ -723,8 +727,10 @@ Floorplan, power and clock
 --------------------------
 
 The block is flat: a partition boundary would cut the hit pipeline or the
-ordering loop. The outline is a 2:1 rectangle, long side east-west, sized by
-the flow for 52% starting utilization. Requests enter on the west edge and
+ordering loop. The outline is a 2:1 rectangle, long side east-west, sized at
+RTL freeze for 52% starting utilization and since then fixed by its
+coordinates in ``flow/config.mk``: die 269.313 x 134.657 um, core from
+(4.32, 2.16) to (264.978, 132.3) um. Requests enter on the west edge and
 leave on the east edge, and the walk master, the interrupt, clocks and resets
 sit on the north edge, with the test pins in the south-west corner.
 
@@ -746,7 +752,12 @@ finding objects by name.
 
 M1 and M2 carry the rails, M5 and M6 the lower straps and the macro grid over
 the SRAMs' M4 supply bars, and M7 to M9 the upper straps, with the block's
-supply pins on M9. Signals route on M2 to M7.
+supply pins on M9. Signals route on M2 to M7. The M5 straps over the cells
+stand 10.8 um apart. Each crossing of a rail and an M5 strap holds a via
+stack through M3 and M4, and at the 2.16 um of the first passes these stacks
+took a track on each of those layers every micron, where a quarter of the
+detailed router's markers lay. A rail then carries its current at most
+5.4 um to a stack, which adds well under a millivolt of drop.
 
 The egress buffer's flops are held in a 20 um strip along the east edge by a
 placement region (``flow/floorplan.tcl``), so that ``egr_ready`` reaches its
@@ -754,7 +765,11 @@ read pointer, count and valid flops over a short wire and the ``egr_*``
 outputs leave from flops next to their pins.
 
 Both clock trees are built by the flow's tree builder from BUFx12 cells, with
-wire estimates for M5. The tree builder puts macro clock pins on a tree of
+wire estimates for M5. The builder left leaves whose sinks spread over up to
+152 um, and their wire alone broke the 60 ps clock slew limit at TT, so
+``flow/clock_leaf_split.tcl`` splits every leaf whose sinks span more than
+30 um (half the perimeter of their box) into halves of equal count, each
+with its own copy of the leaf buffer at the centre of its sinks. The tree builder puts macro clock pins on a tree of
 their own, which would clock the SRAMs well before the flops that read them.
 ``flow/cts_pre.tcl`` therefore takes the twelve SRAM clock pins off the net,
 and ``flow/cts_post.tcl`` hangs each on the nearest ungated core_clk leaf

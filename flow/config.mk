@@ -22,6 +22,10 @@ export VERILOG_FILES ?= $(wildcard $(RTL)/iommu_pkg.sv) \
                         $(RTL)/reset_sync.sv \
                         $(RTL)/async_fifo.sv
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers: inferred as memories and mapped later, 801
+# of their flops lost their names, and sign-off's rtl check pairs registers
+# by name.
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export SDC_FILE           = $(FLOW_DIR)/iommu.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
@@ -41,9 +45,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2.16 2.16 4.32 4.32
+# The outline was sized at RTL freeze for 52% starting utilization of the
+# scan netlist, as a 2:1 rectangle (CORE_UTILIZATION 52, CORE_ASPECT_RATIO
+# 0.5, margins of 2.16 um south and 4.32 um west, north and east). It is now
+# fixed by its coordinates, so that a later synthesis change cannot move it.
+export DIE_AREA  = 0 0 269.313 134.657
+export CORE_AREA = 4.32 2.16 264.978 132.3
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X    = 2.16
 export MACRO_ROWS_HALO_Y    = 2.16
@@ -85,13 +92,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # misses are mended by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed route: two iterations (0 and 1). On this block each iteration
-# takes 30 to 47 minutes on 14 threads; the markers went 20,779, 3,200 and
-# 2,425 over the first three, so further iterations would not have ended
-# within the time given to this pass. The markers left are sign-off's
-# routing and DRC failures, listed in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 1
-
+# Detailed route runs to its end: the router stops once no marker is left.
 # Final. The SRAM views are abstracts without a layout.
 export GDS_ALLOW_EMPTY = fakeram.*
 

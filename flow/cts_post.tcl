@@ -84,6 +84,8 @@ foreach pin $::sram_clock_pins {
   utl::info FLW 933 "[[$pin getInst] getName] clocked from [$best getName], [format %.1f $microns] um away."
 }
 
+source $::env(FLOW_DIR)/clock_leaf_split.tcl
+
 # Budgets from the tree
 # The SDC counts port budgets from the mean arrival at the registers, which
 # exists only now. It is read again before the repair, as in sign-off.

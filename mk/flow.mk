@@ -23,7 +23,7 @@ ORFS_AT = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS = $(call ORFS_AT,$(FLOW_VARIANT))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-report flow-image \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-report flow-image \
 	flow-routed-image flow-congestion-image \
 	check-floorplan check-floorplan-selftest check-scan check-scan-selftest flow-clean
 
@@ -47,6 +47,9 @@ flow-place: flow-synth
 
 flow-cts: flow-place
 	$(ORFS) cts
+
+flow-grt: flow-cts
+	$(ORFS) grt
 
 flow-route: flow-cts
 	$(ORFS) route
@@ -115,6 +118,8 @@ flow-congestion-image:
 
 # Floorplan targets on the placed database and the flow settings
 check-floorplan: flow-place
+	CHECK_DB=$(FLOW_RESULTS)/2_1_floorplan.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_STAGE=start \
+	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
@@ -131,13 +136,13 @@ check-floorplan-selftest: flow-place
 	grep -q "FAIL u_tlb.u_way0.u_macro is MY" $(FLOW_CHECKS)/faulty_db.txt
 	grep -q "lies in the keep-out" $(FLOW_CHECKS)/faulty_db.txt
 	sed -e 's/^export MAX_ROUTING_LAYER .*/export MAX_ROUTING_LAYER = M8/' \
-	    -e 's/^export CORE_ASPECT_RATIO .*/export CORE_ASPECT_RATIO = 1.0/' \
+	    -e 's/^export CORE_AREA .*/export CORE_AREA = 4.32 2.16 200.0 132.3/' \
 	  $(PROJECT_DIR)/flow/config.mk > $(FLOW_CHECKS)/faulty_config.mk
 	if CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=$(FLOW_CHECKS)/faulty_config.mk \
 	  $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(FLOW_CHECKS)/faulty_config.txt; then \
 	  echo "check-floorplan passed faulty settings"; exit 1; fi
 	grep -q "FAIL MAX_ROUTING_LAYER is 'M8'" $(FLOW_CHECKS)/faulty_config.txt
-	grep -q "FAIL CORE_ASPECT_RATIO is '1.0'" $(FLOW_CHECKS)/faulty_config.txt
+	grep -q "FAIL CORE_AREA is '4.32 2.16 200.0 132.3'" $(FLOW_CHECKS)/faulty_config.txt
 	@echo "check-floorplan-selftest: both faulty inputs were caught"
 
 # Scan targets on the placed database: chains by domain, length, every flop

@@ -1,10 +1,19 @@
 # Floorplan targets on a placed database (CHECK_DB) and the flow settings (CHECK_CONFIG)
 
-# The core is sized at 52% from the scan netlist. Taps, tie cells and repair
-# buffers may add up to 8 points by the time a database is checked.
+# The outline is frozen by its coordinates (52% of the scan netlist at RTL
+# freeze). The starting utilization, on the floorplan database, may move by a
+# point with a synthesis change; taps, tie cells and repair buffers may add up
+# to 8 points by placement.
+set die_frozen "0 0 269.313 134.657"
+set core_frozen "4.32 2.16 264.978 132.3"
 set utilization_target 52.0
-set utilization_below 2.0
-set utilization_above 8.0
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "start"} {
+  set utilization_below 1.0
+  set utilization_above 1.0
+} else {
+  set utilization_below 2.0
+  set utilization_above 8.0
+}
 set aspect_target 2.0
 set aspect_tolerance 0.01
 set halo_min 2.0
@@ -48,15 +57,12 @@ proc setting {name} {
   return [dict get $settings $name]
 }
 
-if {[setting CORE_UTILIZATION] == $utilization_target} {
-  pass "CORE_UTILIZATION is [setting CORE_UTILIZATION]"
-} else {
-  fail "CORE_UTILIZATION is '[setting CORE_UTILIZATION]', target $utilization_target"
-}
-if {[setting CORE_ASPECT_RATIO] != "" && abs([setting CORE_ASPECT_RATIO] - 1.0 / $aspect_target) < 1e-6} {
-  pass "CORE_ASPECT_RATIO is [setting CORE_ASPECT_RATIO]"
-} else {
-  fail "CORE_ASPECT_RATIO is '[setting CORE_ASPECT_RATIO]', target [expr {1.0 / $aspect_target}]"
+foreach {name frozen} [list DIE_AREA $die_frozen CORE_AREA $core_frozen] {
+  if {[setting $name] eq $frozen} {
+    pass "$name is $frozen"
+  } else {
+    fail "$name is '[setting $name]', frozen at '$frozen'"
+  }
 }
 foreach {name layer} [list MIN_ROUTING_LAYER $signal_bottom_layer MAX_ROUTING_LAYER $signal_top_layer] {
   if {[setting $name] eq $layer} {
@@ -111,6 +117,16 @@ if {$utilization >= $utilization_target - $utilization_below && $utilization <= 
   pass [format "utilization %.1f%%, target %.0f%% (-%.0f/+%.0f)" $utilization $utilization_target $utilization_below $utilization_above]
 } else {
   fail [format "utilization %.1f%%, target %.0f%% (-%.0f/+%.0f)" $utilization $utilization_target $utilization_below $utilization_above]
+}
+
+# The floorplan database before taps gives the starting utilization alone
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "start"} {
+  if {$failures > 0} {
+    puts "check_floorplan: $failures failures at the start"
+    exit 1
+  }
+  puts "check_floorplan: starting utilization and outline met"
+  exit 0
 }
 
 # Macro keep-outs: a halo on every macro, and no cell inside it

@@ -85,3 +85,10 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# outline: 2:1, long side east-west, 52% starting utilization of the RTL
+# frozen at eb8e5d2 (49,584 synthesized cells): die 269.31 x 134.66 um
+[[goal]]
+figure = "die_area_um2"
+min = 36200
+max = 36300
