@@ -95,6 +95,9 @@ input in the same cycle.
      - block
      - Once high, stays high with an unchanged payload until the transfer.
        It falls at once when ``core_rst_n`` falls, and the result is lost.
+       While it is low, the payload outputs show the egress buffer entry at
+       the read pointer. That is the third-last result taken since the core
+       reset, or zero until three results have been taken.
    * - egr_ready
      - fabric
      - Free in every cycle. It need not wait for ``egr_valid``.
@@ -102,7 +105,9 @@ input in the same cycle.
      - block
      - Once high, stays high with an unchanged address and ID until the
        transfer, also across a core reset. It falls at once when
-       ``fabric_rst_n`` falls.
+       ``fabric_rst_n`` falls. While it is low, ``walk_araddr`` and
+       ``walk_arid`` keep the last address and ID taken, and both are zero
+       from the fabric reset until the first read is taken.
    * - walk_arready
      - fabric
      - Free.

@@ -305,9 +305,7 @@ module iommu_tb;
   // Cycle counts and port bookkeeping
   longint core_cycle = 0;
   logic   compare_on = 1'b0;
-  int     egress_epoch_transfers = 0;
-  logic   egress_defined = 1'b0;
-  logic   walk_address_defined = 1'b0;
+  egress_t egress_taken [$];
   logic   last_egress_waiting = 1'b0;
   egress_t last_egress_payload;
   logic   core_reset_seen = 1'b0;
@@ -629,18 +627,16 @@ module iommu_tb;
     compare_port("req_ready", 64'(dut_req_ready), 64'(model_req_ready));
     compare_port("egr_valid", 64'(dut_egr_valid), 64'(model_egr_valid));
     compare_port("irq", 64'(dut_irq), 64'(model_irq));
-    if (egress_defined || dut_egr_valid || model_egr_valid) begin
-      compare_port("egr_kind", 64'(dut_egr_kind), 64'(model_egr_kind));
-      compare_port("egr_status", 64'(dut_egr_status), 64'(model_egr_status));
-      compare_port("egr_addr", 64'(dut_egr_addr), 64'(model_egr_addr));
-      compare_port("egr_stash", 64'(dut_egr_stash), 64'(model_egr_stash));
-      compare_port("egr_cache", 64'(dut_egr_cache), 64'(model_egr_cache));
-      compare_port("egr_stream", 64'(dut_egr_stream), 64'(model_egr_stream));
-      compare_port("egr_write", 64'(dut_egr_write), 64'(model_egr_write));
-      compare_port("egr_len", 64'(dut_egr_len), 64'(model_egr_len));
-      compare_port("egr_ordered", 64'(dut_egr_ordered), 64'(model_egr_ordered));
-      compare_port("egr_data", dut_egr_data, model_egr_data);
-    end
+    compare_port("egr_kind", 64'(dut_egr_kind), 64'(model_egr_kind));
+    compare_port("egr_status", 64'(dut_egr_status), 64'(model_egr_status));
+    compare_port("egr_addr", 64'(dut_egr_addr), 64'(model_egr_addr));
+    compare_port("egr_stash", 64'(dut_egr_stash), 64'(model_egr_stash));
+    compare_port("egr_cache", 64'(dut_egr_cache), 64'(model_egr_cache));
+    compare_port("egr_stream", 64'(dut_egr_stream), 64'(model_egr_stream));
+    compare_port("egr_write", 64'(dut_egr_write), 64'(model_egr_write));
+    compare_port("egr_len", 64'(dut_egr_len), 64'(model_egr_len));
+    compare_port("egr_ordered", 64'(dut_egr_ordered), 64'(model_egr_ordered));
+    compare_port("egr_data", dut_egr_data, model_egr_data);
     if (mismatch_text != "")
       fail({"core_clk outputs differ from the model:", mismatch_text});
   endfunction
@@ -654,14 +650,10 @@ module iommu_tb;
     compare_port("walk_arburst", 64'(dut_walk_arburst), 64'(model_walk_arburst));
     compare_port("walk_arcache", 64'(dut_walk_arcache), 64'(model_walk_arcache));
     compare_port("walk_arprot", 64'(dut_walk_arprot), 64'(model_walk_arprot));
-    if (walk_address_defined || dut_walk_arvalid || model_walk_arvalid) begin
-      compare_port("walk_araddr", 64'(dut_walk_araddr), 64'(model_walk_araddr));
-      compare_port("walk_arid", 64'(dut_walk_arid), 64'(model_walk_arid));
-    end
+    compare_port("walk_araddr", 64'(dut_walk_araddr), 64'(model_walk_araddr));
+    compare_port("walk_arid", 64'(dut_walk_arid), 64'(model_walk_arid));
     if (mismatch_text != "")
       fail({"fabric_clk outputs differ from the model:", mismatch_text});
-    if (dut_walk_arvalid && model_walk_arvalid)
-      walk_address_defined = 1'b1;
   endfunction
 
   // Core side, 1 ps before the rising edge
@@ -674,8 +666,16 @@ module iommu_tb;
     if (!core_rst_n && (dut_req_ready || dut_egr_valid))
       fail("req_ready or egr_valid high while core_rst_n is low");
 
-    // Egress holds its offer until taken
+    // Egress holds its offer until taken. With nothing offered, the port shows the entry at the
+    // read pointer, which is the third result taken since the core reset, or zero before it.
     egress = dut_egress();
+    if (compare_on && core_rst_n && !dut_egr_valid) begin
+      egress_t idle;
+      idle = (egress_taken.size() == 3) ? egress_taken[0] : '0;
+      if (egress !== idle)
+        fail($sformatf("egress payload with egr_valid low is %s, expected %s", egress_text(egress),
+                       egress_text(idle)));
+    end
     if (last_egress_waiting && !core_reset_seen) begin
       if (!dut_egr_valid)
         fail("egr_valid fell before the transfer");
@@ -698,9 +698,9 @@ module iommu_tb;
       if (memory.trace)
         $display("%0.3f ns egress %s", $realtime, egress_text(egress));
       scoreboard_egress(egress);
-      egress_epoch_transfers++;
-      if (egress_epoch_transfers >= 3)
-        egress_defined = 1'b1;
+      egress_taken.push_back(egress);
+      if (egress_taken.size() > 3)
+        void'(egress_taken.pop_front());
     end
     last_egress_waiting = dut_egr_valid && !egr_ready && core_rst_n;
     last_egress_payload = egress;
@@ -770,13 +770,11 @@ module iommu_tb;
       egr_ready = chance(egress_ready_pct);
   end
 
-  // A core reset drops its handshakes at once and loses what is in flight
-  // Payload registers are not defined after a reset until they have been written again
+  // A core reset drops its handshakes at once, loses what is in flight and clears the egress buffer
   always @(negedge core_rst_n) begin
     core_reset_seen = 1'b1;
     last_egress_waiting = 1'b0;
-    egress_epoch_transfers = 0;
-    egress_defined = 1'b0;
+    egress_taken.delete();
     scoreboard_core_reset();
   end
 
@@ -789,7 +787,6 @@ module iommu_tb;
   end
 
   always @(negedge fabric_rst_n) begin
-    walk_address_defined = 1'b0;
     allow_abort_in_flight();
   end
 

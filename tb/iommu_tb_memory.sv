@@ -66,6 +66,8 @@ module iommu_tb_memory
   logic [39:0] last_araddr = '0;
   logic [2:0]  last_arid = '0;
   logic        reset_seen = 1'b0;
+  logic [39:0] taken_araddr = '0;
+  logic [2:0]  taken_arid = '0;
 
   function automatic logic [63:0] random64();
     return source.next();
@@ -190,6 +192,11 @@ module iommu_tb_memory
                          last_araddr, last_arid, araddr, arid));
       end
 
+      // With nothing offered, the AR register keeps the last address taken, or zero since the reset
+      if (!arvalid && !reset_seen && (araddr !== taken_araddr || arid !== taken_arid))
+        fail($sformatf("walk_araddr/arid %010h/%0d with walk_arvalid low, expected %010h/%0d", araddr, arid,
+                       taken_araddr, taken_arid));
+
       // Address handshake
       if (arvalid && arready) begin
         automatic read_t read;
@@ -208,6 +215,8 @@ module iommu_tb_memory
         if (extra_delay.exists(araddr[39:3]))
           read.due += extra_delay[araddr[39:3]];
         pending.push_back(read);
+        taken_araddr = araddr;
+        taken_arid = arid;
         if (ar_mode == 3 && ar_grants > 0)
           ar_grants--;
         ar_log.push_back(record(araddr, arid));
@@ -239,6 +248,8 @@ module iommu_tb_memory
     arready = 1'b0;
     rvalid = 1'b0;
     reset_seen = 1'b1;
+    taken_araddr = '0;
+    taken_arid = '0;
   end
 
   // Drive after the falling edge
