@@ -145,3 +145,106 @@ Findings
        database of the channel floorplan (``runs/route-channel.rst``),
        above it, with no whole sign-off run on that database yet; no trial
        of the late change yet
+
+Strictly ordered reads
+----------------------
+
+The rule of ``iommu_eco`` (see the specification, Strictly ordered reads) got
+the same review, with cases worked through the ORD decision of both
+revisions. The bench run ``strict`` runs on ``iommu_eco``. Murphi runs are
+named by the model and the value of its STRICT_READS constant, and review
+cases by their number in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A marked read hits while an older write of its stream waits in the
+       miss buffer for its walk, and leaves first.
+     - high
+     - Rule 1 also stores a marked read with a write among its older entries
+       of the stream, whatever its outcome.
+     - run ``strict``; Murphi ``iommu_ord_pipeline`` with STRICT_READS 1
+   * - E2
+     - A marked read counts only ordered writes and passes an older unordered
+       write miss of its stream.
+     - high
+     - Every write entry counts, ordered or not.
+     - run ``strict``; Murphi review case 12
+   * - E3
+     - A marked read counts only writes in LEAD, FOLLOW or WAIT and passes a
+       write that is READY but not yet replayed.
+     - high
+     - A write entry counts in every state.
+     - run ``strict``; Murphi review case 13
+   * - E4
+     - A stored marked read is released when the older write miss completes.
+       The write was an ordered write stored without a walk, misses on its
+       replay and leads a walk, and the read replays and leaves ahead of it.
+     - high
+     - The rule is applied again at the ORD of every replay, with the age
+       row, and stores the read again in its own entry.
+     - run ``strict``; Murphi review case 14
+   * - E5
+     - A marked read misses behind a write miss of its stream and merges with
+       a walk of its page led by an older read. That walk completes first and
+       the read replays with its result ahead of the write.
+     - high
+     - Rule 1 comes before merging, so the read is stored without a walk
+       link and merges or walks only on a replay that finds no older write.
+     - run ``strict``; Murphi ``iommu_ord_pipeline`` with STRICT_READS 1
+   * - E6
+     - Ordered writes and marked reads wait in a chain behind one miss. If a
+       stored read were released only when the older writes have left, the
+       chain would drain at one entry per replay round trip.
+     - medium
+     - A stored read is released by the ordered writes' term, once every
+       older entry of its stream is READY or REPLAY.
+     - run ``strict``; Murphi invariant that a chain of waiting entries
+       replays without a gap
+   * - E7
+     - A marked read that hits takes an entry when it is stored. If only
+       misses were counted, a full buffer would leave ORD without an entry.
+     - high
+     - None needed: credits count every new translation from its issue.
+     - run ``strict`` (full buffer); Murphi credit invariant with
+       STRICT_READS 1
+   * - E8
+     - A DESC_HI write clears bit 63 while a marked read waits, and its replay
+       reads the mark clear and passes the write.
+     - medium
+     - None needed: a configuration packet acts only with the miss buffer,
+       the slots and the stages empty, so no marked read is inside. The mark
+       is read again on every pass.
+     - run ``strict`` (mark set and cleared between bursts)
+   * - E9
+     - After power-up bit 63 of a stream never written is unknown, and the
+       ORD decision of its requests becomes unknown in simulation.
+     - low
+     - None needed: such a stream has no entry, and the all-zero write term
+       keeps the AND known. An entry of a stream exists only while its
+       descriptor is valid and unchanged.
+     - run ``strict``; four-state reset simulation of ``iommu_eco``
+   * - E10
+     - A core reset or a fabric reset arrives while a marked read waits
+       behind a write walk.
+     - medium
+     - None needed: a core reset clears the entries and the descriptor valid
+       bits, and a fabric reset aborts the walk with cause 7, so the write's
+       fault leaves ahead of the read.
+     - run ``strict`` (each reset alone in mid-traffic)
+   * - E11
+     - The new term lengthens the ORD loop for every stream inside a frozen
+       placement.
+     - medium
+     - The term is reduced beside rule 1's reduction of the same set and
+       adds about one gate level, inside the 60 ps kept by S5. Unmarked
+       streams gain no stall or stage.
+     - ECO timing at SS on the patched database (not yet run); run
+       ``workload`` on ``iommu_eco`` for throughput

@@ -168,8 +168,8 @@ Bits     Field            Meaning
 27:0     translated base  PA[39:12] of the window's linear mapping
 55:28    table root       PA[39:12] of the level-one table
 62:56    reserved
-63       strict           spare, reserved in the base revision (strict
-                          ordering of reads, taken by the late change)
+63       strict           marks the stream for strictly ordered reads in
+                          ``iommu_eco``; stored and unused in ``iommu``
 =======  ===============  ==================================================
 
 Sub-window word
@@ -504,6 +504,162 @@ These rules give:
   streams is free;
 - a chain of N ordered writes behind one miss leaves in N consecutive cycles,
   counted from the result of the write that missed.
+
+Strictly ordered reads (iommu_eco)
+----------------------------------
+
+The revision ``iommu_eco`` adds one ordering rule. A read of a stream whose
+DESC_HI bit 63 (strict) is set leaves only after every older write of its
+stream that is pending in the miss buffer. Below, such a stream is called
+marked and its reads marked reads. Everything else in this specification
+holds for both revisions, and ``iommu`` stores bit 63 without using it.
+
+Rule
+~~~~
+
+A pending write is a valid miss-buffer entry whose request is a write,
+ordered or not, in any state (LEAD, FOLLOW, WAIT, READY or REPLAY). For a
+marked read, ORD looks for writes in the set ``O`` of the ORD decision, that
+is every valid entry of the stream for a new read and the entries of its age
+row for a replay. A write that hit or faulted has already gone to the egress
+buffer ahead of the read, so only writes in the miss buffer need the rule.
+
+In ``iommu_eco`` rule 1 of the ORD decision reads:
+
+1. An ordered write with ``O`` not empty, or a marked read with a write in
+   ``O``, is stored whatever its outcome: READY if every entry of ``O`` is
+   READY or REPLAY, else WAIT. A new one takes the lowest free entry without
+   a walk link. A replay stays in its entry and keeps its walk link.
+
+Rules 2 and 3 are unchanged, and a marked read with no write in ``O`` is
+decided like any other read.
+
+The choice between READY and WAIT, and the release of a WAIT entry, look at
+every entry of ``O``, reads included, exactly as for an ordered write. A
+stored marked read therefore also waits for older read misses of its stream
+to complete. This costs latency only while read and write misses of a marked
+stream are pending together, and it keeps the change to a single term of the
+decision.
+
+A stored read waits in its entry. It becomes READY once every older entry of
+its stream is READY or REPLAY, and it replays oldest first like any entry.
+At the ORD of its replay the rule is applied again with its age row. The
+older writes replay ahead of it and have normally left by then, so the read
+is decided by rule 2 or 3. An older ordered write that was itself stored
+without a walk can miss on its replay and lead a walk instead of leaving. It
+is then still a pending write, and the read is stored again in its own
+entry.
+
+A read that passes ORD with no write in ``O`` never meets one later, because
+an age row only loses bits. A marked read with a walk link is therefore never
+stored by the rule, and no walk slot is held by a waiting read.
+
+The mark
+~~~~~~~~
+
+The mark of an op is bit 63 of the DESC_HI word that the op reads in RD, for
+a new request and for every replay. CMP takes it with the rest of the
+descriptor, and it travels with the op in two flops beside the ``cmp`` and
+``sel`` registers. It is not stored in the miss buffer or the cache.
+
+The mark needs no qualification by the descriptor valid bit. An entry of a
+stream can only exist while the stream's descriptor is valid and unchanged,
+because the first one is a miss, which needs a valid descriptor, and a
+configuration packet issues only with the miss buffer empty. A request that
+reads an invalid descriptor thus finds no entry of its stream and nothing to
+wait for, whatever the bit says. In simulation, bit 63 of a word never
+written is unknown, and the AND with the all-zero write term keeps the
+decision known.
+
+A DESC_HI write changes the mark. Since configuration packets act only with
+the miss buffer, the walk slots and the stages empty, the mark of a stream
+never changes while one of its requests is inside, and a new value applies to
+requests accepted after the write's completion.
+
+Interactions
+~~~~~~~~~~~~
+
+===================  =========================================================
+Case                 Behaviour in ``iommu_eco``
+===================  =========================================================
+merging              Rule 1 comes before rule 3, so a marked read that misses
+                     behind a pending write neither merges with a walk nor
+                     leads one. It is stored without a walk link, and on its
+                     replay it can hit that walk's fill, merge with a walk
+                     still running or lead a new one. A later miss of its page
+                     does not merge with it. A write that follows a walk is
+                     pending just as its leader is.
+ordered writes       A stored marked read is an older entry of its stream for
+                     rule 1, so a younger ordered write waits behind it, and
+                     an ordered write stored by rule 1 is a pending write for
+                     a younger marked read. Both are released by the same
+                     term, so a chain of them behind one miss replays back to
+                     back once the walk completes.
+full miss buffer     A marked read that hits needs an entry when it is stored.
+                     Credits already count every new translation from its
+                     issue, so ORD finds the entry, and a replay needs none.
+                     With every entry taken the intake stops after
+                     MISS_ENTRIES + 2 translations, as in ``iommu``. An entry
+                     waits only for older entries of its stream and the
+                     oldest never waits, so the buffer always drains.
+configuration        A waiting read holds back a configuration packet like
+                     any entry. No packet acts while a marked read is inside.
+invalidation         An invalidation is a configuration packet, and neither
+                     the cache nor the miss buffer holds the mark, so
+                     invalidations are unchanged.
+core reset           The miss buffer, the stages and the descriptor valid bits
+                     clear. A stream is set up again before its requests
+                     translate, and that DESC_HI write sets its mark.
+fabric reset         Walks in flight abort with cause 7, their entries become
+                     READY and replay with the fault, and a stored marked read
+                     replays behind them. The write's fault still leaves ahead
+                     of the read.
+===================  =========================================================
+
+Latency
+~~~~~~~
+
+The rule adds no stage, stall or issue condition. Unmarked streams, and the
+writes of marked streams, keep the hit latency of five cycles and one
+translation per cycle. A marked read with no pending write of its stream also
+behaves as in ``iommu``. The cost falls on marked reads behind a pending
+write W of their stream:
+
+===========================  ===================================================
+Marked read                  Leaves
+===========================  ===================================================
+hit or fault                 after W's walk completes, at best one cycle after
+                             W, because the fill, W's replay and the read's
+                             replay issue on consecutive free cycles
+miss of W's page             the same, since its replay hits W's fill
+miss of another page         after W's walk, then its own walk and a second
+                             replay; the two walks do not overlap
+===========================  ===================================================
+
+Every stored read holds an entry while it waits, which lowers the miss
+tolerance of the other streams for that time.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Both revisions are built from the same sources. The Verilog define
+``IOMMU_STRICT_READS`` selects ``iommu_eco``, and without it the sources
+elaborate to exactly the base design, which ``make eco-base-unchanged``
+proves on the synthesized netlists. The change adds two flops in
+``iommu_tlb``, ``cmp_strict`` and ``sel_strict``, loaded with the ``cmp``
+and ``sel`` registers, and one term in the ORD decision of
+``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced and
+AND-ed with the mark and the op's read bit. It stands beside the reduction of
+``O`` that rule 1 already makes, so the loop gains about one gate level,
+which the 60 ps kept for the change in the timing budget covers.
+
+Verification
+~~~~~~~~~~~~
+
+The bench runs ``+test=strict`` on ``iommu_eco``. The Murphi model of the
+ORD pipeline (``model/iommu_ord_pipeline.m``) checks the rule with its
+constant STRICT_READS set to 1, and ``make model`` runs it next to the base
+configuration.
 
 Walker and the fabric crossing
 ------------------------------
