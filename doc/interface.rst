@@ -205,7 +205,8 @@ them.
 
 Reserved bits of registers 0 to 5 are stored and read back, and should be
 written as zero. Unlisted bits of registers 6 and 7 read as zero. Bit 63 of
-DESC_HI has no effect in the base revision. The descriptor valid bits and the
+DESC_HI (strict) has no effect in the base revision ``iommu`` and marks the
+stream in ``iommu_eco`` (see Marked streams below). The descriptor valid bits and the
 sub-window mask bits are flops that no register reads. A core reset clears
 them, so after a reset every stream faults with cause 1, and every old
 sub-window word counts as disabled until it is written again.
@@ -283,6 +284,7 @@ invalidation by stream or all                        260 cycles            empty
 translations that do not miss, sustained             1 per cycle           ``egr_ready`` high, no misses
 ordered writes queued behind one miss                1 per cycle           from the walk's completion
 translation that misses                              set by the fabric     one fill and one replay per waiting request
+read of a marked stream behind a write miss          1 cycle               after the write's result (``iommu_eco``)
 ===================================================  ====================  ==================================================
 
 With ``egr_ready`` low the egress buffer holds up to three results, and then
@@ -328,8 +330,39 @@ Reads and unordered writes are never held by order. One that hits or faults
 may pass older pending misses and waiting writes of its stream. Misses of
 different pages leave after their own walks complete, so their order is free.
 ``req_ordered`` has no effect on a read. Order between streams is free.
-The revision ``iommu_eco`` adds one rule for reads, given in
-:doc:`integration`.
+The revision ``iommu_eco`` adds one rule for the reads of marked streams
+(see Marked streams).
+
+Marked streams
+~~~~~~~~~~~~~~
+
+This rule holds in the revision ``iommu_eco`` only. A stream whose DESC_HI
+bit 63 is set is marked, and a read of a marked stream leaves after every
+older write of its stream, whatever the outcome of either and whether the
+write is ordered or not. Writes that hit or fault leave ahead of a younger
+read anyway, so in practice the read waits only for write misses. Such a
+read leaves at the earliest in the cycle after the last write that held it,
+because the write's fill, the write's replay and the read's replay issue
+back to back.
+
+For example, with a write miss to page P of marked stream 80 in the miss
+buffer, a read of stream 80 that hits page Q waits for P's walk and leaves
+right behind the write. A read of stream 81, unmarked, passes the write as
+in ``iommu``. A read of stream 80 that misses page R starts its walk only
+after P's walk has completed, and a read of P itself hits P's fill.
+
+Everything else stays free as in ``iommu``. Reads may pass older reads of
+their stream, writes are never held by reads, and a marked read with no
+older write of its stream pending leaves as an unmarked one does.
+``req_ordered`` still has no effect on a read, and order between streams is
+free. A marked read that waits holds a miss-buffer entry, so marked reads
+behind a stalled write can fill the buffer, and the block then holds
+MISS_ENTRIES + 2 translations as with misses.
+
+A request takes the mark from the descriptor as it reads it, so a DESC_HI
+write changes the mark for every request accepted after its completion.
+After a core reset the mark is that of the DESC_HI word written when the
+stream is set up again.
 
 One cache set
 ~~~~~~~~~~~~~
