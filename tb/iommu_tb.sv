@@ -2815,6 +2815,22 @@ module iommu_tb;
     if (latency_of(tag) != 5)
       fail($sformatf("marked read hit took %0d cycles with nothing pending, expected 5", latency_of(tag)));
 
+    // Reads and writes of a marked stream that hit keep one translation per cycle
+    begin
+      logic [47:0] pages [4];
+      longint      first;
+      for (int i = 0; i < 4; i++)
+        cached(MARKED, 1, pages[i]);
+      tags.delete();
+      for (int i = 0; i < 100; i++)
+        tags.push_back(access(MARKED, pages[i % 4], 1'(random_range(0, 1)), chance(30)));
+      drain(500);
+      first = done_cycle[tags[0]];
+      foreach (tags[i])
+        if (done_cycle[tags[i]] != first + i || latency_of(tags[i]) > 6)
+          fail("hits of a marked stream do not leave one per cycle");
+    end
+
     // Read hits behind a write miss, marked and unmarked, unordered and ordered writes
     for (int ordered = 0; ordered < 2; ordered++) begin
       strict_hit_case(MARKED, 1'b1, 1'(ordered), "marked read hit behind a write miss");
