@@ -198,7 +198,8 @@ cases by their number in the model.
      - high
      - Rule 1 comes before merging, so the read is stored without a walk
        link and merges or walks only on a replay that finds no older write.
-     - run ``strict``; Murphi ``iommu_ord_pipeline`` with STRICT_READS 1
+     - run ``strict``; Murphi ``iommu_ord_pipeline`` with STRICT_READS 1,
+       whose review case 12 also ends in this merge
    * - E6
      - Ordered writes and marked reads wait in a chain behind one miss. If a
        stored read were released only when the older writes have left, the

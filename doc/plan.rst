@@ -659,7 +659,50 @@ Verification
 The bench runs ``+test=strict`` on ``iommu_eco``. The Murphi model of the
 ORD pipeline (``model/iommu_ord_pipeline.m``) checks the rule with its
 constant STRICT_READS set to 1, and ``make model`` runs it next to the base
-configuration.
+configuration. With the switch at 0 the model explores exactly the states it
+explored before the switch was added.
+
+In the model a marked read is a request kind of its own, and so is an
+unordered write, since both revisions treat reads and unordered writes alike
+except for this rule. The mark is thus a property of each read, which covers
+every mark a stream can have, because it cannot change while a request of
+the stream is inside. The ``iommu_eco`` configuration keeps one stream, which
+holds it under five minutes. The rule compares entries of one stream only,
+and the ``iommu`` configuration checks two streams sharing the buffer. At
+ORD the model raises an error when a marked read leaves while a write that
+was accepted before it is still in the miss buffer. Review cases 12 to 14
+each remove one part of the rule and must end in that error
+(``make model-review``).
+
+The runs below used two threads (``make model MODEL_THREADS=2``).
+
+======================  ============  ==========  ===========  ======  ==================
+Model                   STRICT_READS  States      Rules fired  Time    Result
+======================  ============  ==========  ===========  ======  ==================
+``iommu_ord_pipeline``  0             2,380,555   11,187,457   243 s   no error, as before
+``iommu_ord_pipeline``  1             957,845     4,115,386    78 s    no error
+``iommu_messages``      (none)        4,020,985   27,095,074   277 s   no error
+review case 12          1                                              counterexample
+review case 13          1                                              counterexample
+review case 14          1                                              counterexample
+======================  ============  ==========  ===========  ======  ==================
+
+The counterexamples are short. In case 12 a read of page P1 and an
+unordered write of page P0 miss, and a marked read of P1 merges with the
+read's walk. That walk faults first, and the marked read leaves with the
+fault while the write still waits. In case 13 an ordered write of P1 waits
+behind a read miss of P1, and a marked read of P1 reaches ORD just as the
+write becomes READY. Counting only writes that are not yet READY, it merges
+with the completed walk and leaves ahead of the write. In case 14 a read
+miss of P1, an ordered write of P0 (stored behind it) and a marked read of
+P1 (stored behind the write) are released by one completion. The write's
+replay misses and leads a walk of P0, and the read's replay hits P1 and
+leaves unless the rule is applied again. These three sequences are cases of
+the bench run ``strict``.
+
+Two decisions came from the model. The rule has to be applied again at every
+replay (case 14), and a write counts in every state (case 13), so the term
+uses the same set ``O`` as rule 1 and nothing narrower.
 
 Walker and the fabric crossing
 ------------------------------

@@ -6,7 +6,16 @@
 -- waiting configuration packet.
 
 const
-  STREAM_COUNT: 2;
+  -- Revision. 0 is iommu, in which UNORDERED stands for every read and
+  -- unordered write. 1 is iommu_eco, in which UNORDERED stands for a read of
+  -- an unmarked stream, and unordered writes and marked reads have kinds of
+  -- their own. The mark is a property of each read, since it cannot change
+  -- while a request of the stream is inside. The iommu_eco run keeps one
+  -- stream to finish within five minutes. The rule compares entries of one
+  -- stream only, and the iommu run covers two streams sharing the buffer.
+  STRICT_READS: 0;
+
+  STREAM_COUNT: 2 - STRICT_READS;
   PAGE_COUNT: 2;
   ENTRY_COUNT: 3;
   SLOT_COUNT: 2;
@@ -26,6 +35,10 @@ const
   --  10 a new entry does not clear its column of the age matrix
   --  11 a waiting write is released only when its older entries have left
   --     (R7)
+  -- and, with STRICT_READS 1:
+  --  12 a marked read counts only ordered writes (E2)
+  --  13 a marked read counts only writes in LEAD, FOLLOW or WAIT (E3)
+  --  14 the strict-read rule is not applied again to replays (E4)
   REVIEW_CASE: 0;
 
 type
@@ -34,7 +47,7 @@ type
   entry_t: scalarset(ENTRY_COUNT);
   slot_t: 0..SLOT_COUNT-1;
 
-  kind_t: enum {UNORDERED, ORDERED_WRITE, CONFIG};
+  kind_t: enum {UNORDERED, ORDERED_WRITE, CONFIG, UNORDERED_WRITE, MARKED_READ};
   request_r: record
     kind: kind_t;
     stream: stream_t;
@@ -127,6 +140,11 @@ end;
 function ConfigInStages(): boolean;
 begin
   return rd.kind = OP_CONFIG | cmp.kind = OP_CONFIG | sel.kind = OP_CONFIG;
+end;
+
+function IsWrite(k: kind_t): boolean;
+begin
+  return k = ORDERED_WRITE | k = UNORDERED_WRITE;
 end;
 
 function Settled(f: entry_t): boolean;
@@ -320,6 +338,7 @@ var
   fault: boolean;
   older_any: boolean;
   older_pending: boolean;
+  older_write: boolean;
   found: boolean;
   push: boolean;
   issued: boolean;
@@ -456,6 +475,7 @@ begin
       -- Older entries of the stream
       older_any := false;
       older_pending := false;
+      older_write := false;
       for f: entry_t do
         if EntryValid(f) & entries[f].request.stream = r.stream
            & (!replay | OlderOf(e, f)) then
@@ -464,6 +484,11 @@ begin
           endif;
           if !Settled(f) then
             older_pending := true;
+          endif;
+          if IsWrite(entries[f].request.kind)
+             & (REVIEW_CASE != 12 | entries[f].request.kind = ORDERED_WRITE)
+             & (REVIEW_CASE != 13 | !Settled(f)) then
+            older_write := true;
           endif;
         endif;
       endfor;
@@ -474,11 +499,13 @@ begin
                   & (!replay | (f != e & entries[f].rank < entries[e].rank))
                 endexists;
 
-      if r.kind = ORDERED_WRITE & older_any & (REVIEW_CASE != 4 | !replay) then
+      if (r.kind = ORDERED_WRITE & older_any & (REVIEW_CASE != 4 | !replay))
+         | (STRICT_READS = 1 & r.kind = MARKED_READ & older_write
+            & (REVIEW_CASE != 14 | !replay)) then
         -- Rule 1
         if replay then
           if walked then
-            error "ordered write with a walk result is stored again";
+            error "ordered write or marked read with a walk result is stored again";
           endif;
           n := e;
         else
@@ -494,6 +521,14 @@ begin
         -- Rule 2
         if r.kind = ORDERED_WRITE & !oldest then
           error "ordered write leaves while an older entry of its stream remains";
+        endif;
+        if r.kind = MARKED_READ
+           & exists f: entry_t do
+               EntryValid(f) & entries[f].request.stream = r.stream
+               & IsWrite(entries[f].request.kind)
+               & (!replay | (f != e & entries[f].rank < entries[e].rank))
+             endexists then
+          error "marked read leaves while an older write of its stream remains";
         endif;
         push := true;
         if replay then
@@ -653,7 +688,8 @@ end;
 
 ruleset s: stream_t; p: page_t; k: kind_t; egr_ready: boolean; event: event_t; m: slot_t do
   rule "cycle with a translation request"
-    k != CONFIG & EventAllowed(event, m) & (!egr_ready | egress_count > 0)
+    k != CONFIG & (STRICT_READS = 1 | k = UNORDERED | k = ORDERED_WRITE)
+    & EventAllowed(event, m) & (!egr_ready | egress_count > 0)
     & !config_waiting & IntakeSelected() & NewAllowed()
   ==>
   var
