@@ -644,14 +644,41 @@ Implementation
 
 Both revisions are built from the same sources. The Verilog define
 ``IOMMU_STRICT_READS`` selects ``iommu_eco``, and without it the sources
-elaborate to exactly the base design, which ``make eco-base-unchanged``
-proves on the synthesized netlists. The change adds two flops in
+elaborate to exactly the frozen base design. The change adds two flops in
 ``iommu_tlb``, ``cmp_strict`` and ``sel_strict``, loaded with the ``cmp``
-and ``sel`` registers, and one term in the ORD decision of
-``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced and
-AND-ed with the mark and the op's read bit. It stands beside the reduction of
-``O`` that rule 1 already makes, so the loop gains about one gate level,
-which the 60 ps kept for the change in the timing budget covers.
+and ``sel`` registers from DESC_HI bit 63, and one term in the ORD decision
+of ``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced
+and AND-ed with the mark and the op's read bit. In the flattened netlist the
+flops are named ``u_tlb.cmp_strict`` and ``sel_strict``. The term stands
+beside the reduction of ``O`` that rule 1 already makes, so the loop gains
+about one gate level, which the 60 ps kept for the change in the timing
+budget covers.
+
+``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and the
+working RTL without the define with one Yosys script (``read_slang``,
+``synth -flatten``, ``opt_clean -purge``, ``write_verilog -noattr``) and
+compares the two netlists as text. They are identical, 51,968 generic
+cells. ``make eco-base-unchanged-selftest`` runs the same comparison with
+the define set on the working side, and it must fail (it reports 88,288
+differing lines). ``make eco-size`` compares those two netlists by cell
+kind.
+
+==============================================  ==========  ==========  =======
+Measure (generic Yosys cells)                   ``iommu``   iommu_eco   Added
+==============================================  ==========  ==========  =======
+flops, whole block (``make eco-size``)          8,916       8,918       2
+cells, whole block (``make eco-size``)          51,968      51,919      -49
+cells, ``iommu_missbuf`` alone, 12 entries      9,769       9,800       31
+cells, the new term alone                                               27
+==============================================  ==========  ==========  =======
+
+The whole-block count falls because ABC restructures the logic around the
+change, so it does not measure the patch. The module and term rows come from
+one-off Yosys runs with the same script on those sources. Mapped alone to
+the LVT SS libraries, the term takes 10 cells (two AO222, three AO22, two
+OR3, an AND3, an AO21 and an inverter). Each new flop also needs the hold
+multiplexer of its stage register, since the kit has no flop with an enable,
+which brings the patch to about 14 cells and two flops.
 
 Verification
 ~~~~~~~~~~~~

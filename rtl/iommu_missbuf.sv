@@ -21,6 +21,9 @@ module iommu_missbuf
   input  op_t                   sel_op,
   input  sel_result_t           sel_result,
   // verilator lint_on UNUSEDSIGNAL
+`ifdef IOMMU_STRICT_READS
+  input  logic                  sel_strict,
+`endif
 
   // op select
   input  logic                  replay_issue,
@@ -192,7 +195,21 @@ module iommu_missbuf
 
   // ordering rule
   assign older_set = (sel_op.replay ? replay_row : stream_eq) & valid;
+`ifdef IOMMU_STRICT_READS
+  // A read of a strict stream is stored like an ordered write while an older
+  // write of its stream is in the buffer, whatever its outcome.
+  logic [N-1:0] write_v;
+  logic         strict_rule;
+
+  for (genvar j = 0; j < N; j++) begin : g_write_v
+    assign write_v[j] = entry_write[j];
+  end
+
+  assign strict_rule = sel_op.xlate && sel_strict && !sel_op.write && (|(older_set & write_v));
+  assign wait_rule = (sel_op.xlate && sel_op.ordered && sel_op.write && (|older_set)) || strict_rule;
+`else
   assign wait_rule = sel_op.xlate && sel_op.ordered && sel_op.write && (|older_set);
+`endif
   assign wait_released = !(|(older_set & ~walk_over));
 
   // merge with a walk of the same page
