@@ -644,14 +644,41 @@ Implementation
 
 Both revisions are built from the same sources. The Verilog define
 ``IOMMU_STRICT_READS`` selects ``iommu_eco``, and without it the sources
-elaborate to exactly the base design, which ``make eco-base-unchanged``
-proves on the synthesized netlists. The change adds two flops in
+elaborate to exactly the frozen base design. The change adds two flops in
 ``iommu_tlb``, ``cmp_strict`` and ``sel_strict``, loaded with the ``cmp``
-and ``sel`` registers, and one term in the ORD decision of
-``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced and
-AND-ed with the mark and the op's read bit. It stands beside the reduction of
-``O`` that rule 1 already makes, so the loop gains about one gate level,
-which the 60 ps kept for the change in the timing budget covers.
+and ``sel`` registers from DESC_HI bit 63, and one term in the ORD decision
+of ``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced
+and AND-ed with the mark and the op's read bit. In the flattened netlist the
+flops are named ``u_tlb.cmp_strict`` and ``sel_strict``. The term stands
+beside the reduction of ``O`` that rule 1 already makes, so the loop gains
+about one gate level, which the 60 ps kept for the change in the timing
+budget covers.
+
+``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and the
+working RTL without the define with one Yosys script (``read_slang``,
+``synth -flatten``, ``opt_clean -purge``, ``write_verilog -noattr``) and
+compares the two netlists as text. They are identical, 51,968 generic
+cells. ``make eco-base-unchanged-selftest`` runs the same comparison with
+the define set on the working side, and it must fail (it reports 88,288
+differing lines). ``make eco-size`` compares those two netlists by cell
+kind.
+
+==============================================  ==========  ==========  =======
+Measure (generic Yosys cells)                   ``iommu``   iommu_eco   Added
+==============================================  ==========  ==========  =======
+flops, whole block (``make eco-size``)          8,916       8,918       2
+cells, whole block (``make eco-size``)          51,968      51,919      -49
+cells, ``iommu_missbuf`` alone, 12 entries      9,769       9,800       31
+cells, the new term alone                                               27
+==============================================  ==========  ==========  =======
+
+The whole-block count falls because ABC restructures the logic around the
+change, so it does not measure the patch. The module and term rows come from
+one-off Yosys runs with the same script on those sources. Mapped alone to
+the LVT SS libraries, the term takes 10 cells (two AO222, three AO22, two
+OR3, an AND3, an AO21 and an inverter). Each new flop also needs the hold
+multiplexer of its stage register, since the kit has no flop with an enable,
+which brings the patch to about 14 cells and two flops.
 
 Verification
 ~~~~~~~~~~~~
@@ -659,7 +686,50 @@ Verification
 The bench runs ``+test=strict`` on ``iommu_eco``. The Murphi model of the
 ORD pipeline (``model/iommu_ord_pipeline.m``) checks the rule with its
 constant STRICT_READS set to 1, and ``make model`` runs it next to the base
-configuration.
+configuration. With the switch at 0 the model explores exactly the states it
+explored before the switch was added.
+
+In the model a marked read is a request kind of its own, and so is an
+unordered write, since both revisions treat reads and unordered writes alike
+except for this rule. The mark is thus a property of each read, which covers
+every mark a stream can have, because it cannot change while a request of
+the stream is inside. The ``iommu_eco`` configuration keeps one stream, which
+holds it under five minutes. The rule compares entries of one stream only,
+and the ``iommu`` configuration checks two streams sharing the buffer. At
+ORD the model raises an error when a marked read leaves while a write that
+was accepted before it is still in the miss buffer. Review cases 12 to 14
+each remove one part of the rule and must end in that error
+(``make model-review``).
+
+The runs below used two threads (``make model MODEL_THREADS=2``).
+
+======================  ============  ==========  ===========  ======  ==================
+Model                   STRICT_READS  States      Rules fired  Time    Result
+======================  ============  ==========  ===========  ======  ==================
+``iommu_ord_pipeline``  0             2,380,555   11,187,457   243 s   no error, as before
+``iommu_ord_pipeline``  1             957,845     4,115,386    78 s    no error
+``iommu_messages``      (none)        4,020,985   27,095,074   277 s   no error
+review case 12          1                                              counterexample
+review case 13          1                                              counterexample
+review case 14          1                                              counterexample
+======================  ============  ==========  ===========  ======  ==================
+
+The counterexamples are short. In case 12 a read of page P1 and an
+unordered write of page P0 miss, and a marked read of P1 merges with the
+read's walk. That walk faults first, and the marked read leaves with the
+fault while the write still waits. In case 13 an ordered write of P1 waits
+behind a read miss of P1, and a marked read of P1 reaches ORD just as the
+write becomes READY. Counting only writes that are not yet READY, it merges
+with the completed walk and leaves ahead of the write. In case 14 a read
+miss of P1, an ordered write of P0 (stored behind it) and a marked read of
+P1 (stored behind the write) are released by one completion. The write's
+replay misses and leads a walk of P0, and the read's replay hits P1 and
+leaves unless the rule is applied again. These three sequences are cases of
+the bench run ``strict``.
+
+Two decisions came from the model. The rule has to be applied again at every
+replay (case 14), and a write counts in every state (case 13), so the term
+uses the same set ``O`` as rule 1 and nothing narrower.
 
 Walker and the fabric crossing
 ------------------------------
