@@ -2837,6 +2837,140 @@ module iommu_tb;
       strict_hit_case(UNMARKED, 1'b0, 1'(ordered), "unmarked read hit passes a write miss");
     end
 
+    // A marked read hit accepted from before to after the write's walk completion, so that it meets
+    // the write in every state. The first miss warms the pointer cache for the calibration.
+    begin
+      int calibrate;
+      int lowest_offset;
+      int highest_offset;
+      cached(MARKED, 1, hit);
+      tag = access(MARKED, new_page(MARKED, 2), 1'b1, 1'b0);
+      wait_done(tag, 400);
+      calibrate = latency_of(tag);
+      lowest_offset = 1000;
+      for (int hold = 0; hold < 2; hold++) begin
+        highest_offset = -1000;
+        for (int d = (calibrate > 20 ? calibrate - 20 : 0); highest_offset < 9 && d < 300; d++) begin
+          int offset;
+          write = access(MARKED, new_page(MARKED, 2), 1'b1, chance(50));
+          if (hold != 0) begin
+            egress_hold_from = core_cycle + calibrate - 12 + (d % 5);
+            egress_hold_until = egress_hold_from + 4 + (d % 7);
+          end
+          cycles(d);
+          read = access(MARKED, hit, 1'b0, 1'b0);
+          drain(1000);
+          expect_after(read, write, "marked read around the write's walk completion");
+          offset = int'(accept_cycle_of[read] - accept_cycle_of[write]) - (latency_of(write) - 6);
+          if (offset < lowest_offset)
+            lowest_offset = offset;
+          if (offset > highest_offset)
+            highest_offset = offset;
+        end
+      end
+      $display("strict: marked read accepted from %0d to %0d cycles around the write's completion", lowest_offset,
+               highest_offset);
+      if (lowest_offset > -8 || highest_offset < 8)
+        fail("the marked-read sweep does not span the write's walk completion");
+    end
+
+    // Protocol-model traces, each with egr_ready high and with the egress held through the walks
+    for (int held = 0; held < 2; held++)
+      for (int marked = 1; marked >= 0; marked--) begin
+        logic [7:0]  stream;
+        logic [47:0] p0;
+        logic [47:0] p1;
+        int          first;
+        stream = marked ? MARKED : UNMARKED;
+
+        // A: the marked read of a faulting walk's page is stored, not merged, behind an unordered write
+        p1 = new_page(stream, 30);
+        p0 = new_page(stream, 31);
+        memory.write_word(l2_of(stream, p1), memory.read_word(l2_of(stream, p1)) & ~64'h1);
+        memory.set_delay(l2_of(stream, p0), slow_read_cycles(60));
+        mark = memory.ar_total();
+        if (held != 0) begin
+          egress_hold_from = core_cycle;
+          egress_hold_until = core_cycle + 150;
+        end
+        first = access(stream, p1, 1'b0, 1'b0);
+        write = access(stream, p0, 1'b1, 1'b0);
+        read = access(stream, p1, 1'b0, 1'b0);
+        drain(1000);
+        expect_result(first, EGR_FAULTED, CAUSE_INVALID, "trace A, first read");
+        expect_result(write, EGR_TRANSLATED, 3'd0, "trace A, write");
+        expect_result(read, EGR_FAULTED, CAUSE_INVALID, "trace A, second read");
+        expect_after(write, first, "trace A, write");
+        if (marked) begin
+          expect_after(read, write, "trace A, marked read");
+          expect_reads("trace A, marked read walks the page again", l2_of(stream, p1), mark, 2);
+        end else begin
+          expect_before(read, write, "trace A, unmarked read");
+          expect_reads("trace A, unmarked read merges", l2_of(stream, p1), mark, 1);
+        end
+        memory.clear_delays();
+
+        // C: the marked read is stored again when the ordered write ahead of it walks on its replay
+        p1 = new_page(stream, 32);
+        p0 = new_page(stream, 33);
+        mark = memory.ar_total();
+        if (held != 0) begin
+          egress_hold_from = core_cycle;
+          egress_hold_until = core_cycle + 150;
+        end
+        first = access(stream, p1, 1'b0, 1'b0);
+        write = access(stream, p0, 1'b1, 1'b1);
+        read = access(stream, p1, 1'b0, 1'b0);
+        drain(1000);
+        expect_result(read, EGR_TRANSLATED, 3'd0, "trace C, second read");
+        expect_after(write, first, "trace C, ordered write");
+        expect_reads("trace C, ordered write's page", l2_of(stream, p0), mark, 1);
+        expect_reads("trace C, read page", l2_of(stream, p1), mark, 1);
+        if (marked) begin
+          if (held == 0)
+            expect_next(read, write, "trace C, marked read");
+          else
+            expect_after(read, write, "trace C, marked read");
+        end else
+          expect_before(read, write, "trace C, unmarked read");
+      end
+
+    // B: an ordered write stored behind a faulting read miss, and a marked read of the same page
+    // accepted from before to after the walk's completion, so that it meets the write in WAIT,
+    // READY and REPLAY
+    begin
+      int lowest_offset;
+      int highest_offset;
+      lowest_offset = 1000;
+      highest_offset = -1000;
+      for (int d = 0; highest_offset < 9 && d < 300; d += (d < 4 || highest_offset >= -12) ? 1 : 3) begin
+        logic [47:0] p1;
+        int          first;
+        int          offset;
+        p1 = new_page(MARKED, 34);
+        memory.write_word(l2_of(MARKED, p1), memory.read_word(l2_of(MARKED, p1)) & ~64'h1);
+        first = access(MARKED, p1, 1'b0, 1'b0);
+        write = access(MARKED, p1, 1'b1, 1'b1);
+        cycles(d);
+        read = access(MARKED, p1, 1'b0, 1'b0);
+        drain(1000);
+        expect_result(first, EGR_FAULTED, CAUSE_INVALID, "trace B, first read");
+        expect_result(write, EGR_FAULTED, CAUSE_INVALID, "trace B, ordered write");
+        expect_result(read, EGR_FAULTED, CAUSE_INVALID, "trace B, marked read");
+        expect_after(write, first, "trace B, ordered write");
+        expect_after(read, write, "trace B, marked read");
+        offset = int'(accept_cycle_of[read] - accept_cycle_of[first]) - (latency_of(first) - 6);
+        if (offset < lowest_offset)
+          lowest_offset = offset;
+        if (offset > highest_offset)
+          highest_offset = offset;
+      end
+      $display("strict: trace B read accepted from %0d to %0d cycles around the walk's completion", lowest_offset,
+               highest_offset);
+      if (lowest_offset > -8 || highest_offset < 8)
+        fail("the trace B sweep does not span the walk's completion");
+    end
+
     // A write miss of another stream holds no marked read
     cached(MARKED, 1, hit);
     write = access(UNMARKED, new_page(UNMARKED, 2), 1'b1, 1'b0);
