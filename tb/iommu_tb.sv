@@ -2815,6 +2815,20 @@ module iommu_tb;
     if (latency_of(tag) != 5)
       fail($sformatf("marked read hit took %0d cycles with nothing pending, expected 5", latency_of(tag)));
 
+    // A stream never written has no entry, so its reads fault at once whatever its bit 63 holds,
+    // even beside a write miss of a marked stream
+    begin
+      int faults [$];
+      write = access(MARKED, new_page(MARKED, 2), 1'b1, 1'b0);
+      for (int i = 0; i < 4; i++)
+        faults.push_back(translate(8'd83, 48'(random64()), 1'b0, 1'b0, 0));
+      drain(1000);
+      foreach (faults[i]) begin
+        expect_result(faults[i], EGR_FAULTED, CAUSE_WINDOW, "read of a stream never written");
+        expect_before(faults[i], write, "read of a stream never written");
+      end
+    end
+
     // Reads and writes of a marked stream that hit keep one translation per cycle
     begin
       logic [47:0] pages [4];
