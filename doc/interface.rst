@@ -340,15 +340,16 @@ This rule holds in the revision ``iommu_eco`` only. A stream whose DESC_HI
 bit 63 is set is marked, and a read of a marked stream leaves after every
 older write of its stream, whatever the outcome of either and whether the
 write is ordered or not. Writes that hit or fault leave ahead of a younger
-read anyway, so in practice the read waits only for write misses. Such a
-read leaves at the earliest in the cycle after the last write that held it,
+read anyway, so in practice the read waits only for writes held in the miss
+buffer. These are write misses and ordered writes that wait behind an older
+request of their stream. Such a read leaves at the earliest in the cycle after the last write that held it,
 because the write's fill, the write's replay and the read's replay issue
 back to back.
 
 For example, with a write miss to page P of marked stream 80 in the miss
 buffer, a read of stream 80 that hits page Q waits for P's walk and leaves
-right behind the write. A read of stream 81, unmarked, passes the write as
-in ``iommu``. A read of stream 80 that misses page R starts its walk only
+right behind the write. On an unmarked stream, or in ``iommu``, the same read
+passes the write. A read of stream 80 that misses page R starts its walk only
 after P's walk has completed, and a read of P itself hits P's fill.
 
 Everything else stays free as in ``iommu``. Reads may pass older reads of
