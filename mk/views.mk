@@ -1,8 +1,8 @@
 # Hand-off views of the routed block
 
 VIEWS_DIR ?= build/views
-VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DB ?= $(CLOSURE_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(CLOSURE_RESULTS)/6_final.gds
 VIEWS_CORNERS := slow typical fast
 VIEWS_THREADS ?= 3
 VIEWS_OPENROAD = $(OPENROAD) -threads $(VIEWS_THREADS)
