@@ -1,0 +1,413 @@
+# Strictly ordered reads (iommu_eco) by script on the closed base database
+#
+# Runs through OpenROAD-flow-scripts' 'run' target in the ECO variant, whose
+# results folder holds the start database as 5_eco_start.odb (make flow-eco).
+# The patch (scripts/eco_patch.py) lists the cells, registers and rewiring
+# that turn the start netlist into the ECO netlist. With ECO_ROUTE = 0 the
+# script stops after placement and writes 3_place.odb, for timing trials on a
+# placed database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+
+foreach var {ECO_PATCH ECO_REPORT ECO_ROUTE ECO_DRT_ITERATIONS} {
+  if {![info exists ::env($var)]} {
+    utl::error FLW 970 "eco: $var is not set."
+  }
+}
+set out $::env(RESULTS_DIR)
+set route $::env(ECO_ROUTE)
+set report [open $::env(ECO_REPORT) w]
+proc note {text} {
+  global report
+  puts $report $text
+  flush $report
+  puts "eco: $text"
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Cells of the start database, with place, master and status
+array set was {}
+foreach inst [$block getInsts] {
+  set was([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set start_count [llength [$block getInsts]]
+
+if {$route} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+# Patch commands
+set new_cells {}
+set new_registers {}
+array set touched {}
+
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    set touched([$net getName]) 1
+  }
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 971 "eco: no net $name in the start database."
+  }
+  return $net
+}
+
+proc find_iterm {inst pin bit} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm "$pin\[$bit\]"]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 972 "eco: [$inst getName] has no pin $pin."
+  }
+  return $iterm
+}
+
+proc eco_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_cell {name master connections source} {
+  global new_cells
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 973 "eco: cannot create $name ($master, from $source)."
+  }
+  foreach {pin net_name} $connections {
+    set net [find_net $net_name]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend new_cells $inst
+}
+
+proc eco_register {name master clock connections} {
+  global new_registers
+  eco_cell $name $master $connections $name
+  lappend new_registers [list [[ord::get_db_block] findInst $name] $clock]
+}
+
+proc eco_move {old_name new_name} {
+  set old [find_net $old_name]
+  set new [find_net $new_name]
+  set own ""
+  foreach iterm [$new getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set own [$iterm getInst]
+    }
+  }
+  set loads {}
+  foreach iterm [$old getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getInst] ne $own} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm [$old getBTerms] {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  touch $old
+  touch $new
+}
+
+proc eco_rewire {inst_name pin bit new_name old_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 974 "eco: no cell $inst_name in the start database."
+  }
+  set iterm [find_iterm $inst $pin $bit]
+  set old [$iterm getNet]
+  if {$old eq "NULL" || [$old getName] ne $old_name} {
+    utl::error FLW 975 "eco: $inst_name/$pin is not on net $old_name."
+  }
+  touch $old
+  $iterm disconnect
+  set new [find_net $new_name]
+  $iterm connect $new
+  touch $new
+}
+
+proc eco_remove {inst_name} {
+  global touched
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 976 "eco: no cell $inst_name in the start database."
+  }
+  set empty {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$net getITermCount] > 1 || [llength [$net getBTerms]] > 0} {
+        utl::error FLW 977 "eco: $inst_name still drives [$net getName]."
+      }
+      lappend empty $net
+    } else {
+      touch $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $empty {
+    unset -nocomplain touched([$net getName])
+    odb::dbNet_destroy $net
+  }
+}
+
+source $::env(ECO_PATCH)
+set removed [expr {$start_count - [llength [$block getInsts]] + [llength $new_cells]}]
+note "patch: [llength $new_cells] cells added, [llength $new_registers] of them registers; $removed cells removed"
+
+# Placement
+# Each new cell starts at the centre of the pins that it connects to, found
+# over a few rounds because new cells connect to one another, and the
+# legalizer moves only new cells, since every other cell is locked. With
+# ECO_PLACE = whitespace the centres are held inside the soft blockage that
+# the floorplan keeps for the change.
+set whitespace ""
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set whitespace [$blockage getBBox]
+  }
+}
+if {$whitespace eq ""} {
+  utl::error FLW 978 "eco: the start database has no soft blockage for the change."
+}
+set space_x0 [$whitespace xMin]
+set space_y0 [$whitespace yMin]
+set space_x1 [$whitespace xMax]
+set space_y1 [$whitespace yMax]
+set clamp [expr {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "whitespace"}]
+note [format "whitespace: %.2f %.2f to %.2f %.2f um; cells placed %s" [expr {$space_x0 / double($dbu)}] \
+  [expr {$space_y0 / double($dbu)}] [expr {$space_x1 / double($dbu)}] [expr {$space_y1 / double($dbu)}] \
+  [expr {$clamp ? "inside it" : "at the centre of their pins"}]]
+
+foreach inst $new_cells {
+  $inst setLocation [expr {($space_x0 + $space_x1) / 2}] [expr {($space_y0 + $space_y1) / 2}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ($round == 0 && [lsearch -exact $new_cells $other_inst] >= 0)} {
+          continue
+        }
+        lassign [$other_inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    if {$clamp} {
+      set x [expr {min(max($x, $space_x0), $space_x1 - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($y, $space_y0), $space_y1 - [[$inst getMaster] getHeight])}]
+    }
+    $inst setLocation $x $y
+  }
+}
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
+
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists was($name)] && [lindex $was($name) 2] eq "PLACED" \
+      && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists was($name)] && [lindex $was($name) 0] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set far 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  if {$x < $space_x0 || $x >= $space_x1 || $y < $space_y0 || $y >= $space_y1} {
+    incr far
+  }
+}
+note "placement: $moved cells of the start database moved; $far of [llength $new_cells] new cells outside the whitespace"
+
+# Clock and scan of the new registers
+# Each joins the clock leaf of the nearest scan flop of its clock and goes
+# into that flop's chain just ahead of it, on the same leaf, so the shift
+# path between them sees no skew. The chains invert at every flop (QN to
+# SI), and one more flop only changes the chain's length.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $depth]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list gated $depth]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" 0]
+}
+
+foreach entry $new_registers {
+  lassign $entry inst clock
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 0
+  foreach other [$block getInsts] {
+    if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $new_cells $other] >= 0} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest ne "" && $distance >= $best} {
+      continue
+    }
+    if {[lindex [clock_root [$other findITerm CLK]] 0] ne $clock} {
+      continue
+    }
+    set nearest $other
+    set best $distance
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 979 "eco: no scan flop on $clock for [$inst getName]."
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+  set shift_in [[$nearest findITerm SI] getNet]
+  [$nearest findITerm SI] disconnect
+  [$inst findITerm SI] connect $shift_in
+  [$nearest findITerm SI] connect [[$inst findITerm QN] getNet]
+  foreach net [list $leaf $shift_in [[$inst findITerm QN] getNet] [[$nearest findITerm SE] getNet]] {
+    touch $net
+  }
+  note [format "register %s: leaf %s, ahead of %s in its chain, %.1f um away" [$inst getName] \
+    [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+global_connect
+
+# Wires of the touched nets go; the router lays them anew
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+if {!$route} {
+  note "nets touched: [array size touched]; not routed (ECO_ROUTE = 0)"
+  close $report
+  write_db $out/3_place.odb
+  write_sdc -no_timestamp $out/3_place.sdc
+  exit
+}
+
+set destroyed [destroy_wires [array names touched]]
+note "routing: wires of $destroyed of [array size touched] touched nets removed"
+global_route -end_incremental
+
+# The router can stop with DRT-1231 (a pin without an access point) on nets
+# that the change did not touch. Their wires are removed as well and the
+# route runs once more.
+set drt_args [list -output_drc $out/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_DRT_ITERATIONS)]
+if {[catch {detailed_route {*}$drt_args} message]} {
+  if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+    error $message
+  }
+  note "detailed route stopped: $message"
+  set names {}
+  foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
+    set inst [$block findInst $word]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend names [[$iterm getNet] getName]
+        }
+      }
+    } elseif {[$block findNet $word] ne "NULL"} {
+      lappend names $word
+    }
+  }
+  if {[llength $names] == 0} {
+    error "eco: no cell or net named in '$message'"
+  }
+  note "routing again: wires of [destroy_wires $names] more nets removed"
+  detailed_route {*}$drt_args
+}
+
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+}
+global_connect
+check_placement -verbose
+close $report
+
+write_db $out/5_route.odb
+write_sdc -no_timestamp $out/5_route.sdc
