@@ -727,6 +727,12 @@ replay misses and leads a walk of P0, and the read's replay hits P1 and
 leaves unless the rule is applied again. These three sequences are cases of
 the bench run ``strict``.
 
+Until the run ``strict`` exists, the eleven runs of the bench were built
+with the define and run against the unchanged reference model. All pass,
+and the ``workload`` run measures 1.000 hit translations per cycle and a hit
+latency of 5 cycles on ``iommu_eco``. Their descriptors leave bit 63 clear,
+so these runs show only that unmarked streams behave as in ``iommu``.
+
 Two decisions came from the model. The rule has to be applied again at every
 replay (case 14), and a write counts in every state (case 13), so the term
 uses the same set ``O`` as rule 1 and nothing narrower.

@@ -3,7 +3,7 @@
 ECO_DEFINE := IOMMU_STRICT_READS
 ECO_BUILD ?= build/eco
 
-.PHONY: eco-base-unchanged eco-base-unchanged-selftest eco-lint eco-size
+.PHONY: eco-base-unchanged eco-base-unchanged-selftest eco-lint eco-size eco-fourstate
 
 # without the define the RTL synthesizes to the frozen netlist
 eco-base-unchanged:
@@ -42,3 +42,12 @@ eco-size: eco-base-unchanged-selftest
 	    } \
 	    printf "eco-size: %d cells added, %d of them flops\n", all, flops; \
 	  }' $(ECO_BUILD)/eco_netlist/frozen/synth.stat $(ECO_BUILD)/eco_netlist/working/synth.stat
+
+# four-state reset check of iommu_eco; the define leads the package, which
+# Icarus reads first
+eco-fourstate:
+	rm -rf $(ECO_BUILD)/fourstate_rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/fourstate_rtl
+	{ echo '`define $(ECO_DEFINE)'; cat rtl/iommu_pkg.sv; } > $(ECO_BUILD)/fourstate_rtl/iommu_pkg.sv
+	tests/fourstate/run.sh $(ECO_BUILD)/fourstate_rtl $(ECO_BUILD)/fourstate.log
