@@ -168,8 +168,8 @@ Bits     Field            Meaning
 27:0     translated base  PA[39:12] of the window's linear mapping
 55:28    table root       PA[39:12] of the level-one table
 62:56    reserved
-63       strict           spare, reserved in the base revision (strict
-                          ordering of reads, taken by the late change)
+63       strict           marks the stream for strictly ordered reads in
+                          ``iommu_eco``; stored and unused in ``iommu``
 =======  ===============  ==================================================
 
 Sub-window word
@@ -504,6 +504,238 @@ These rules give:
   streams is free;
 - a chain of N ordered writes behind one miss leaves in N consecutive cycles,
   counted from the result of the write that missed.
+
+Strictly ordered reads (iommu_eco)
+----------------------------------
+
+The revision ``iommu_eco`` adds one ordering rule. A read of a stream whose
+DESC_HI bit 63 (strict) is set leaves only after every older write of its
+stream that is pending in the miss buffer. Below, such a stream is called
+marked and its reads marked reads. Everything else in this specification
+holds for both revisions, and ``iommu`` stores bit 63 without using it.
+
+Rule
+~~~~
+
+A pending write is a valid miss-buffer entry whose request is a write,
+ordered or not, in any state (LEAD, FOLLOW, WAIT, READY or REPLAY). For a
+marked read, ORD looks for writes in the set ``O`` of the ORD decision, that
+is every valid entry of the stream for a new read and the entries of its age
+row for a replay. A write that hit or faulted has already gone to the egress
+buffer ahead of the read, so only writes in the miss buffer need the rule.
+
+In ``iommu_eco`` rule 1 of the ORD decision reads:
+
+1. An ordered write with ``O`` not empty, or a marked read with a write in
+   ``O``, is stored whatever its outcome: READY if every entry of ``O`` is
+   READY or REPLAY, else WAIT. A new one takes the lowest free entry without
+   a walk link. A replay stays in its entry and keeps its walk link.
+
+Rules 2 and 3 are unchanged, and a marked read with no write in ``O`` is
+decided like any other read.
+
+The choice between READY and WAIT, and the release of a WAIT entry, look at
+every entry of ``O``, reads included, exactly as for an ordered write. A
+stored marked read therefore also waits for older read misses of its stream
+to complete. This costs latency only while read and write misses of a marked
+stream are pending together, and it keeps the change to a single term of the
+decision.
+
+A stored read waits in its entry. It becomes READY once every older entry of
+its stream is READY or REPLAY, and it replays oldest first like any entry.
+At the ORD of its replay the rule is applied again with its age row. The
+older writes replay ahead of it and have normally left by then, so the read
+is decided by rule 2 or 3. An older ordered write that was itself stored
+without a walk can miss on its replay and lead a walk instead of leaving. It
+is then still a pending write, and the read is stored again in its own
+entry.
+
+A read that passes ORD with no write in ``O`` never meets one later, because
+an age row only loses bits. A marked read with a walk link is therefore never
+stored by the rule, and no walk slot is held by a waiting read.
+
+The mark
+~~~~~~~~
+
+The mark of an op is bit 63 of the DESC_HI word that the op reads in RD, for
+a new request and for every replay. CMP takes it with the rest of the
+descriptor, and it travels with the op in two flops beside the ``cmp`` and
+``sel`` registers. It is not stored in the miss buffer or the cache.
+
+The mark needs no qualification by the descriptor valid bit. An entry of a
+stream can only exist while the stream's descriptor is valid and unchanged,
+because the first one is a miss, which needs a valid descriptor, and a
+configuration packet issues only with the miss buffer empty. A request that
+reads an invalid descriptor thus finds no entry of its stream and nothing to
+wait for, whatever the bit says. In simulation, bit 63 of a word never
+written is unknown, and the AND with the all-zero write term keeps the
+decision known.
+
+A DESC_HI write changes the mark. Since configuration packets act only with
+the miss buffer, the walk slots and the stages empty, the mark of a stream
+never changes while one of its requests is inside, and a new value applies to
+requests accepted after the write's completion.
+
+Interactions
+~~~~~~~~~~~~
+
+===================  =========================================================
+Case                 Behaviour in ``iommu_eco``
+===================  =========================================================
+merging              Rule 1 comes before rule 3, so a marked read that misses
+                     behind a pending write neither merges with a walk nor
+                     leads one. It is stored without a walk link, and on its
+                     replay it can hit that walk's fill, merge with a walk
+                     still running or lead a new one. A later miss of its page
+                     does not merge with it. A write that follows a walk is
+                     pending just as its leader is.
+ordered writes       A stored marked read is an older entry of its stream for
+                     rule 1, so a younger ordered write waits behind it, and
+                     an ordered write stored by rule 1 is a pending write for
+                     a younger marked read. Both are released by the same
+                     term, so a chain of them behind one miss replays back to
+                     back once the walk completes.
+full miss buffer     A marked read that hits needs an entry when it is stored.
+                     Credits already count every new translation from its
+                     issue, so ORD finds the entry, and a replay needs none.
+                     With every entry taken the intake stops after
+                     MISS_ENTRIES + 2 translations, as in ``iommu``. An entry
+                     waits only for older entries of its stream and the
+                     oldest never waits, so the buffer always drains.
+configuration        A waiting read holds back a configuration packet like
+                     any entry. No packet acts while a marked read is inside.
+invalidation         An invalidation is a configuration packet, and neither
+                     the cache nor the miss buffer holds the mark, so
+                     invalidations are unchanged.
+core reset           The miss buffer, the stages and the descriptor valid bits
+                     clear. A stream is set up again before its requests
+                     translate, and that DESC_HI write sets its mark.
+fabric reset         Walks in flight abort with cause 7, their entries become
+                     READY and replay with the fault, and a stored marked read
+                     replays behind them. The write's fault still leaves ahead
+                     of the read.
+===================  =========================================================
+
+Latency
+~~~~~~~
+
+The rule adds no stage, stall or issue condition. Unmarked streams, and the
+writes of marked streams, keep the hit latency of five cycles and one
+translation per cycle. A marked read with no pending write of its stream also
+behaves as in ``iommu``. The cost falls on marked reads behind a pending
+write W of their stream:
+
+===========================  ===================================================
+Marked read                  Leaves
+===========================  ===================================================
+hit or fault                 after W's walk completes, at best one cycle after
+                             W, because the fill, W's replay and the read's
+                             replay issue on consecutive free cycles
+miss of W's page             the same, since its replay hits W's fill
+miss of another page         after W's walk, then its own walk and a second
+                             replay; the two walks do not overlap
+===========================  ===================================================
+
+Every stored read holds an entry while it waits, which lowers the miss
+tolerance of the other streams for that time.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Both revisions are built from the same sources. The Verilog define
+``IOMMU_STRICT_READS`` selects ``iommu_eco``, and without it the sources
+elaborate to exactly the frozen base design. The change adds two flops in
+``iommu_tlb``, ``cmp_strict`` and ``sel_strict``, loaded with the ``cmp``
+and ``sel`` registers from DESC_HI bit 63, and one term in the ORD decision
+of ``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced
+and AND-ed with the mark and the op's read bit. In the flattened netlist the
+flops are named ``u_tlb.cmp_strict`` and ``sel_strict``. The term stands
+beside the reduction of ``O`` that rule 1 already makes, so the loop gains
+about one gate level, which the 60 ps kept for the change in the timing
+budget covers.
+
+``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and the
+working RTL without the define with one Yosys script (``read_slang``,
+``synth -flatten``, ``opt_clean -purge``, ``write_verilog -noattr``) and
+compares the two netlists as text. They are identical, 51,968 generic
+cells. ``make eco-base-unchanged-selftest`` runs the same comparison with
+the define set on the working side, and it must fail (it reports 88,288
+differing lines). ``make eco-size`` compares those two netlists by cell
+kind.
+
+==============================================  ==========  ==========  =======
+Measure (generic Yosys cells)                   ``iommu``   iommu_eco   Added
+==============================================  ==========  ==========  =======
+flops, whole block (``make eco-size``)          8,916       8,918       2
+cells, whole block (``make eco-size``)          51,968      51,919      -49
+cells, ``iommu_missbuf`` alone, 12 entries      9,769       9,800       31
+cells, the new term alone                                               27
+==============================================  ==========  ==========  =======
+
+The whole-block count falls because ABC restructures the logic around the
+change, so it does not measure the patch. The module and term rows come from
+one-off Yosys runs with the same script on those sources. Mapped alone to
+the LVT SS libraries, the term takes 10 cells (two AO222, three AO22, two
+OR3, an AND3, an AO21 and an inverter). Each new flop also needs the hold
+multiplexer of its stage register, since the kit has no flop with an enable,
+which brings the patch to about 14 cells and two flops.
+
+Verification
+~~~~~~~~~~~~
+
+The bench runs ``+test=strict`` on ``iommu_eco``. The Murphi model of the
+ORD pipeline (``model/iommu_ord_pipeline.m``) checks the rule with its
+constant STRICT_READS set to 1, and ``make model`` runs it next to the base
+configuration. With the switch at 0 the model explores exactly the states it
+explored before the switch was added.
+
+In the model a marked read is a request kind of its own, and so is an
+unordered write, since both revisions treat reads and unordered writes alike
+except for this rule. The mark is thus a property of each read, which covers
+every mark a stream can have, because it cannot change while a request of
+the stream is inside. The ``iommu_eco`` configuration keeps one stream, which
+holds it under five minutes. The rule compares entries of one stream only,
+and the ``iommu`` configuration checks two streams sharing the buffer. At
+ORD the model raises an error when a marked read leaves while a write that
+was accepted before it is still in the miss buffer. Review cases 12 to 14
+each remove one part of the rule and must end in that error
+(``make model-review``).
+
+The runs below used two threads (``make model MODEL_THREADS=2``).
+
+======================  ============  ==========  ===========  ======  ==================
+Model                   STRICT_READS  States      Rules fired  Time    Result
+======================  ============  ==========  ===========  ======  ==================
+``iommu_ord_pipeline``  0             2,380,555   11,187,457   243 s   no error, as before
+``iommu_ord_pipeline``  1             957,845     4,115,386    78 s    no error
+``iommu_messages``      (none)        4,020,985   27,095,074   277 s   no error
+review case 12          1                                              counterexample
+review case 13          1                                              counterexample
+review case 14          1                                              counterexample
+======================  ============  ==========  ===========  ======  ==================
+
+The counterexamples are short. In case 12 a read of page P1 and an
+unordered write of page P0 miss, and a marked read of P1 merges with the
+read's walk. That walk faults first, and the marked read leaves with the
+fault while the write still waits. In case 13 an ordered write of P1 waits
+behind a read miss of P1, and a marked read of P1 reaches ORD just as the
+write becomes READY. Counting only writes that are not yet READY, it merges
+with the completed walk and leaves ahead of the write. In case 14 a read
+miss of P1, an ordered write of P0 (stored behind it) and a marked read of
+P1 (stored behind the write) are released by one completion. The write's
+replay misses and leads a walk of P0, and the read's replay hits P1 and
+leaves unless the rule is applied again. These three sequences are cases of
+the bench run ``strict``.
+
+Until the run ``strict`` exists, the eleven runs of the bench were built
+with the define and run against the unchanged reference model. All pass,
+and the ``workload`` run measures 1.000 hit translations per cycle and a hit
+latency of 5 cycles on ``iommu_eco``. Their descriptors leave bit 63 clear,
+so these runs show only that unmarked streams behave as in ``iommu``.
+
+Two decisions came from the model. The rule has to be applied again at every
+replay (case 14), and a write counts in every state (case 13), so the term
+uses the same set ``O`` as rule 1 and nothing narrower.
 
 Walker and the fabric crossing
 ------------------------------
