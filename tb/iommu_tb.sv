@@ -199,6 +199,13 @@ module iommu_tb;
     .rlast         (walk_rlast)
   );
 
+  // Revision iommu_eco: reads of a marked stream wait behind its pending writes
+`ifdef IOMMU_STRICT_READS
+  localparam bit STRICT_READS = 1'b1;
+`else
+  localparam bit STRICT_READS = 1'b0;
+`endif
+
   // Run settings
   string  test_name = "workload";
   logic   run_started = 1'b0;
@@ -269,6 +276,7 @@ module iommu_tb;
     logic         walk_path;
     expect_mode_t mode;
     logic         fault_register_read;
+    logic         marked_read;
   } entry_t;
 
   request_factory factory;
@@ -305,9 +313,7 @@ module iommu_tb;
   // Cycle counts and port bookkeeping
   longint core_cycle = 0;
   logic   compare_on = 1'b0;
-  int     egress_epoch_transfers = 0;
-  logic   egress_defined = 1'b0;
-  logic   walk_address_defined = 1'b0;
+  egress_t egress_taken [$];
   logic   last_egress_waiting = 1'b0;
   egress_t last_egress_payload;
   logic   core_reset_seen = 1'b0;
@@ -452,6 +458,8 @@ module iommu_tb;
     entry.mode = item.mode;
     entry.walk_path = 1'b0;
     entry.fault_register_read = 1'b0;
+    entry.marked_read = STRICT_READS && item.request.kind == KIND_TRANSLATE && !item.request.write &&
+                        shadow_word[item.request.stream][REG_DESC_HI][63];
     entry.expected = echo(item.request);
     entry.expected.kind = EGR_CONFIG;
     entry.expected.addr = item.request.addr[39:0];
@@ -533,6 +541,12 @@ module iommu_tb;
         fail($sformatf("tag %0d left ahead of older configuration packet tag %0d", entry.tag, outstanding[i].tag));
       if (entry.request.ordered && entry.request.write && outstanding[i].request.stream == entry.request.stream)
         fail($sformatf("ordered write tag %0d (%s) passed older tag %0d (%s) of its stream", entry.tag,
+                       request_text(entry.request), outstanding[i].tag, request_text(outstanding[i].request)));
+
+      // A write ahead of a marked read has either left already or waits in the miss buffer
+      if (entry.marked_read && outstanding[i].request.stream == entry.request.stream &&
+          outstanding[i].request.kind == KIND_TRANSLATE && outstanding[i].request.write)
+        fail($sformatf("marked read tag %0d (%s) passed older write tag %0d (%s) of its stream", entry.tag,
                        request_text(entry.request), outstanding[i].tag, request_text(outstanding[i].request)));
     end
 
@@ -629,18 +643,16 @@ module iommu_tb;
     compare_port("req_ready", 64'(dut_req_ready), 64'(model_req_ready));
     compare_port("egr_valid", 64'(dut_egr_valid), 64'(model_egr_valid));
     compare_port("irq", 64'(dut_irq), 64'(model_irq));
-    if (egress_defined || dut_egr_valid || model_egr_valid) begin
-      compare_port("egr_kind", 64'(dut_egr_kind), 64'(model_egr_kind));
-      compare_port("egr_status", 64'(dut_egr_status), 64'(model_egr_status));
-      compare_port("egr_addr", 64'(dut_egr_addr), 64'(model_egr_addr));
-      compare_port("egr_stash", 64'(dut_egr_stash), 64'(model_egr_stash));
-      compare_port("egr_cache", 64'(dut_egr_cache), 64'(model_egr_cache));
-      compare_port("egr_stream", 64'(dut_egr_stream), 64'(model_egr_stream));
-      compare_port("egr_write", 64'(dut_egr_write), 64'(model_egr_write));
-      compare_port("egr_len", 64'(dut_egr_len), 64'(model_egr_len));
-      compare_port("egr_ordered", 64'(dut_egr_ordered), 64'(model_egr_ordered));
-      compare_port("egr_data", dut_egr_data, model_egr_data);
-    end
+    compare_port("egr_kind", 64'(dut_egr_kind), 64'(model_egr_kind));
+    compare_port("egr_status", 64'(dut_egr_status), 64'(model_egr_status));
+    compare_port("egr_addr", 64'(dut_egr_addr), 64'(model_egr_addr));
+    compare_port("egr_stash", 64'(dut_egr_stash), 64'(model_egr_stash));
+    compare_port("egr_cache", 64'(dut_egr_cache), 64'(model_egr_cache));
+    compare_port("egr_stream", 64'(dut_egr_stream), 64'(model_egr_stream));
+    compare_port("egr_write", 64'(dut_egr_write), 64'(model_egr_write));
+    compare_port("egr_len", 64'(dut_egr_len), 64'(model_egr_len));
+    compare_port("egr_ordered", 64'(dut_egr_ordered), 64'(model_egr_ordered));
+    compare_port("egr_data", dut_egr_data, model_egr_data);
     if (mismatch_text != "")
       fail({"core_clk outputs differ from the model:", mismatch_text});
   endfunction
@@ -654,14 +666,10 @@ module iommu_tb;
     compare_port("walk_arburst", 64'(dut_walk_arburst), 64'(model_walk_arburst));
     compare_port("walk_arcache", 64'(dut_walk_arcache), 64'(model_walk_arcache));
     compare_port("walk_arprot", 64'(dut_walk_arprot), 64'(model_walk_arprot));
-    if (walk_address_defined || dut_walk_arvalid || model_walk_arvalid) begin
-      compare_port("walk_araddr", 64'(dut_walk_araddr), 64'(model_walk_araddr));
-      compare_port("walk_arid", 64'(dut_walk_arid), 64'(model_walk_arid));
-    end
+    compare_port("walk_araddr", 64'(dut_walk_araddr), 64'(model_walk_araddr));
+    compare_port("walk_arid", 64'(dut_walk_arid), 64'(model_walk_arid));
     if (mismatch_text != "")
       fail({"fabric_clk outputs differ from the model:", mismatch_text});
-    if (dut_walk_arvalid && model_walk_arvalid)
-      walk_address_defined = 1'b1;
   endfunction
 
   // Core side, 1 ps before the rising edge
@@ -674,8 +682,16 @@ module iommu_tb;
     if (!core_rst_n && (dut_req_ready || dut_egr_valid))
       fail("req_ready or egr_valid high while core_rst_n is low");
 
-    // Egress holds its offer until taken
+    // Egress holds its offer until taken. With nothing offered, the port shows the entry at the
+    // read pointer, which is the third result taken since the core reset, or zero before it.
     egress = dut_egress();
+    if (compare_on && core_rst_n && !dut_egr_valid) begin
+      egress_t idle;
+      idle = (egress_taken.size() == 3) ? egress_taken[0] : '0;
+      if (egress !== idle)
+        fail($sformatf("egress payload with egr_valid low is %s, expected %s", egress_text(egress),
+                       egress_text(idle)));
+    end
     if (last_egress_waiting && !core_reset_seen) begin
       if (!dut_egr_valid)
         fail("egr_valid fell before the transfer");
@@ -698,9 +714,9 @@ module iommu_tb;
       if (memory.trace)
         $display("%0.3f ns egress %s", $realtime, egress_text(egress));
       scoreboard_egress(egress);
-      egress_epoch_transfers++;
-      if (egress_epoch_transfers >= 3)
-        egress_defined = 1'b1;
+      egress_taken.push_back(egress);
+      if (egress_taken.size() > 3)
+        void'(egress_taken.pop_front());
     end
     last_egress_waiting = dut_egr_valid && !egr_ready && core_rst_n;
     last_egress_payload = egress;
@@ -770,13 +786,11 @@ module iommu_tb;
       egr_ready = chance(egress_ready_pct);
   end
 
-  // A core reset drops its handshakes at once and loses what is in flight
-  // Payload registers are not defined after a reset until they have been written again
+  // A core reset drops its handshakes at once, loses what is in flight and clears the egress buffer
   always @(negedge core_rst_n) begin
     core_reset_seen = 1'b1;
     last_egress_waiting = 1'b0;
-    egress_epoch_transfers = 0;
-    egress_defined = 1'b0;
+    egress_taken.delete();
     scoreboard_core_reset();
   end
 
@@ -789,7 +803,6 @@ module iommu_tb;
   end
 
   always @(negedge fabric_rst_n) begin
-    walk_address_defined = 1'b0;
     allow_abort_in_flight();
   end
 
@@ -2708,6 +2721,517 @@ module iommu_tb;
     drain(4000);
   endtask
 
+  // strict: marked reads behind pending writes, in iommu_eco
+
+  localparam logic [7:0] MARKED = 8'd80;
+  localparam logic [7:0] UNMARKED = 8'd81;
+  localparam logic [7:0] MARKED_OTHER = 8'd82;
+
+  // DESC_HI written again with bit 63 set or clear, and noise in the reserved bits. The shadow
+  // takes a write when it is accepted, so earlier writes must have left first.
+  task automatic set_mark(logic [7:0] stream, logic mark);
+    logic [63:0] word;
+    drain(500);
+    word = shadow_word[stream][REG_DESC_HI];
+    word[62:56] = 7'(random64());
+    word[63] = mark;
+    void'(config_write(stream, REG_DESC_HI, word));
+  endtask
+
+  // A page of the stream that the cache holds
+  task automatic cached(logic [7:0] stream, int group, output logic [47:0] page);
+    int tag;
+    page = new_page(stream, group);
+    tag = access(stream, page, 1'b0, 1'b0);
+    wait_done(tag, 500);
+    expect_result(tag, EGR_TRANSLATED, 3'd0, "page read into the cache");
+  endtask
+
+  function automatic realtime ar_time_of(logic [39:0] address, int from_index);
+    for (int i = from_index; i < memory.ar_total(); i++)
+      if (memory.ar_at(i)[39:0] == address)
+        return memory.ar_time(i);
+    return -1.0;
+  endfunction
+
+  function automatic void expect_after(int later, int earlier, string what);
+    if (!done_cycle.exists(later) || !done_cycle.exists(earlier) || done_cycle[later] <= done_cycle[earlier])
+      fail($sformatf("%s: tag %0d did not leave after tag %0d", what, later, earlier));
+  endfunction
+
+  function automatic void expect_before(int earlier, int later, string what);
+    if (!done_cycle.exists(later) || !done_cycle.exists(earlier) || done_cycle[earlier] >= done_cycle[later])
+      fail($sformatf("%s: tag %0d did not leave ahead of tag %0d", what, earlier, later));
+  endfunction
+
+  // The fill, the write's replay and the read's replay issue on consecutive cycles
+  function automatic void expect_next(int later, int earlier, string what);
+    if (!done_cycle.exists(later) || !done_cycle.exists(earlier) || done_cycle[later] != done_cycle[earlier] + 1)
+      fail($sformatf("%s: tag %0d did not leave in the cycle after tag %0d", what, later, earlier));
+  endfunction
+
+  // A write miss, then a read of a cached page: the read waits only on a marked stream
+  task automatic strict_hit_case(logic [7:0] stream, logic marked, logic ordered, string what);
+    logic [47:0] hit;
+    int          write;
+    int          read;
+    cached(stream, 1, hit);
+    write = access(stream, new_page(stream, 2), 1'b1, ordered);
+    read = access(stream, hit, 1'b0, chance(50));
+    drain(1000);
+    expect_result(write, EGR_TRANSLATED, 3'd0, what);
+    expect_result(read, EGR_TRANSLATED, 3'd0, what);
+    if (marked)
+      expect_next(read, write, what);
+    else
+      expect_before(read, write, what);
+  endtask
+
+  task automatic test_strict();
+    logic [47:0] hit;
+    logic [47:0] page;
+    logic [47:0] other;
+    int          tag;
+    int          mark;
+    int          write;
+    int          read;
+    int          tags [$];
+
+    if (!STRICT_READS)
+      fail("the strict run needs the revision iommu_eco (IOMMU_STRICT_READS)");
+    setup_paged_stream(MARKED, 1'b0);
+    setup_paged_stream(UNMARKED, 1'b0);
+    setup_paged_stream(MARKED_OTHER, 1'b0);
+    set_mark(MARKED, 1'b1);
+    set_mark(MARKED_OTHER, 1'b1);
+    void'(config_read(MARKED, REG_DESC_HI));
+    drain(500);
+    memory_latency(6, 6);
+
+    // Hit latency of a marked read with nothing pending
+    cached(MARKED, 1, hit);
+    tag = access(MARKED, hit, 1'b0, 1'b0);
+    wait_done(tag, 100);
+    if (latency_of(tag) != 5)
+      fail($sformatf("marked read hit took %0d cycles with nothing pending, expected 5", latency_of(tag)));
+
+    // Reads and writes of a marked stream that hit keep one translation per cycle
+    begin
+      logic [47:0] pages [4];
+      longint      first;
+      for (int i = 0; i < 4; i++)
+        cached(MARKED, 1, pages[i]);
+      tags.delete();
+      for (int i = 0; i < 100; i++)
+        tags.push_back(access(MARKED, pages[i % 4], 1'(random_range(0, 1)), chance(30)));
+      drain(500);
+      first = done_cycle[tags[0]];
+      foreach (tags[i])
+        if (done_cycle[tags[i]] != first + i || latency_of(tags[i]) > 6)
+          fail("hits of a marked stream do not leave one per cycle");
+    end
+
+    // Read hits behind a write miss, marked and unmarked, unordered and ordered writes
+    for (int ordered = 0; ordered < 2; ordered++) begin
+      strict_hit_case(MARKED, 1'b1, 1'(ordered), "marked read hit behind a write miss");
+      strict_hit_case(UNMARKED, 1'b0, 1'(ordered), "unmarked read hit passes a write miss");
+    end
+
+    // A marked read hit accepted from before to after the write's walk completion, so that it meets
+    // the write in every state. The first miss warms the pointer cache for the calibration.
+    begin
+      int calibrate;
+      int lowest_offset;
+      int highest_offset;
+      cached(MARKED, 1, hit);
+      tag = access(MARKED, new_page(MARKED, 2), 1'b1, 1'b0);
+      wait_done(tag, 400);
+      calibrate = latency_of(tag);
+      lowest_offset = 1000;
+      for (int hold = 0; hold < 2; hold++) begin
+        highest_offset = -1000;
+        for (int d = (calibrate > 20 ? calibrate - 20 : 0); highest_offset < 9 && d < 300; d++) begin
+          int offset;
+          write = access(MARKED, new_page(MARKED, 2), 1'b1, chance(50));
+          if (hold != 0) begin
+            egress_hold_from = core_cycle + calibrate - 12 + (d % 5);
+            egress_hold_until = egress_hold_from + 4 + (d % 7);
+          end
+          cycles(d);
+          read = access(MARKED, hit, 1'b0, 1'b0);
+          drain(1000);
+          expect_after(read, write, "marked read around the write's walk completion");
+          offset = int'(accept_cycle_of[read] - accept_cycle_of[write]) - (latency_of(write) - 6);
+          if (offset < lowest_offset)
+            lowest_offset = offset;
+          if (offset > highest_offset)
+            highest_offset = offset;
+        end
+      end
+      $display("strict: marked read accepted from %0d to %0d cycles around the write's completion", lowest_offset,
+               highest_offset);
+      if (lowest_offset > -8 || highest_offset < 8)
+        fail("the marked-read sweep does not span the write's walk completion");
+    end
+
+    // Protocol-model traces, each with egr_ready high and with the egress held through the walks
+    for (int held = 0; held < 2; held++)
+      for (int marked = 1; marked >= 0; marked--) begin
+        logic [7:0]  stream;
+        logic [47:0] p0;
+        logic [47:0] p1;
+        int          first;
+        stream = marked ? MARKED : UNMARKED;
+
+        // A: the marked read of a faulting walk's page is stored, not merged, behind an unordered write
+        p1 = new_page(stream, 30);
+        p0 = new_page(stream, 31);
+        memory.write_word(l2_of(stream, p1), memory.read_word(l2_of(stream, p1)) & ~64'h1);
+        memory.set_delay(l2_of(stream, p0), slow_read_cycles(60));
+        mark = memory.ar_total();
+        if (held != 0) begin
+          egress_hold_from = core_cycle;
+          egress_hold_until = core_cycle + 150;
+        end
+        first = access(stream, p1, 1'b0, 1'b0);
+        write = access(stream, p0, 1'b1, 1'b0);
+        read = access(stream, p1, 1'b0, 1'b0);
+        drain(1000);
+        expect_result(first, EGR_FAULTED, CAUSE_INVALID, "trace A, first read");
+        expect_result(write, EGR_TRANSLATED, 3'd0, "trace A, write");
+        expect_result(read, EGR_FAULTED, CAUSE_INVALID, "trace A, second read");
+        expect_after(write, first, "trace A, write");
+        if (marked) begin
+          expect_after(read, write, "trace A, marked read");
+          expect_reads("trace A, marked read walks the page again", l2_of(stream, p1), mark, 2);
+        end else begin
+          expect_before(read, write, "trace A, unmarked read");
+          expect_reads("trace A, unmarked read merges", l2_of(stream, p1), mark, 1);
+        end
+        memory.clear_delays();
+
+        // C: the marked read is stored again when the ordered write ahead of it walks on its replay
+        p1 = new_page(stream, 32);
+        p0 = new_page(stream, 33);
+        mark = memory.ar_total();
+        if (held != 0) begin
+          egress_hold_from = core_cycle;
+          egress_hold_until = core_cycle + 150;
+        end
+        first = access(stream, p1, 1'b0, 1'b0);
+        write = access(stream, p0, 1'b1, 1'b1);
+        read = access(stream, p1, 1'b0, 1'b0);
+        drain(1000);
+        expect_result(read, EGR_TRANSLATED, 3'd0, "trace C, second read");
+        expect_after(write, first, "trace C, ordered write");
+        expect_reads("trace C, ordered write's page", l2_of(stream, p0), mark, 1);
+        expect_reads("trace C, read page", l2_of(stream, p1), mark, 1);
+        if (marked) begin
+          if (held == 0)
+            expect_next(read, write, "trace C, marked read");
+          else
+            expect_after(read, write, "trace C, marked read");
+        end else
+          expect_before(read, write, "trace C, unmarked read");
+      end
+
+    // B: an ordered write stored behind a faulting read miss, and a marked read of the same page
+    // accepted from before to after the walk's completion, so that it meets the write in WAIT,
+    // READY and REPLAY
+    begin
+      int lowest_offset;
+      int highest_offset;
+      lowest_offset = 1000;
+      highest_offset = -1000;
+      for (int d = 0; highest_offset < 9 && d < 300; d += (d < 4 || highest_offset >= -12) ? 1 : 3) begin
+        logic [47:0] p1;
+        int          first;
+        int          offset;
+        p1 = new_page(MARKED, 34);
+        memory.write_word(l2_of(MARKED, p1), memory.read_word(l2_of(MARKED, p1)) & ~64'h1);
+        first = access(MARKED, p1, 1'b0, 1'b0);
+        write = access(MARKED, p1, 1'b1, 1'b1);
+        cycles(d);
+        read = access(MARKED, p1, 1'b0, 1'b0);
+        drain(1000);
+        expect_result(first, EGR_FAULTED, CAUSE_INVALID, "trace B, first read");
+        expect_result(write, EGR_FAULTED, CAUSE_INVALID, "trace B, ordered write");
+        expect_result(read, EGR_FAULTED, CAUSE_INVALID, "trace B, marked read");
+        expect_after(write, first, "trace B, ordered write");
+        expect_after(read, write, "trace B, marked read");
+        offset = int'(accept_cycle_of[read] - accept_cycle_of[first]) - (latency_of(first) - 6);
+        if (offset < lowest_offset)
+          lowest_offset = offset;
+        if (offset > highest_offset)
+          highest_offset = offset;
+      end
+      $display("strict: trace B read accepted from %0d to %0d cycles around the walk's completion", lowest_offset,
+               highest_offset);
+      if (lowest_offset > -8 || highest_offset < 8)
+        fail("the trace B sweep does not span the walk's completion");
+    end
+
+    // A write miss of another stream holds no marked read
+    cached(MARKED, 1, hit);
+    write = access(UNMARKED, new_page(UNMARKED, 2), 1'b1, 1'b0);
+    read = access(MARKED, hit, 1'b0, 1'b0);
+    drain(1000);
+    expect_before(read, write, "marked read behind another stream's write miss");
+
+    // Older read misses alone hold no marked read, and writes never wait for reads
+    cached(MARKED, 1, hit);
+    tag = access(MARKED, new_page(MARKED, 2), 1'b0, 1'b0);
+    read = access(MARKED, hit, 1'b0, 1'b0);
+    write = access(MARKED, hit, 1'b1, 1'b0);
+    drain(1000);
+    expect_before(read, tag, "marked read hit behind a read miss");
+    expect_before(write, tag, "write hit behind a read miss");
+
+    // Read miss of the write's page: stored without a walk, then hits the write's fill
+    page = new_page(MARKED, 3);
+    mark = memory.ar_total();
+    write = access(MARKED, page, 1'b1, 1'b0);
+    read = access(MARKED, page, 1'b0, 1'b0);
+    drain(1000);
+    expect_result(read, EGR_TRANSLATED, 3'd0, "marked read miss of the write's page");
+    expect_next(read, write, "marked read miss of the write's page");
+    expect_reads("marked read miss of the write's page", l2_of(MARKED, page), mark, 1);
+
+    // Read miss of another page: its walk starts only after the write's walk has completed
+    page = new_page(MARKED, 4);
+    other = new_page(MARKED, 4);
+    mark = memory.ar_total();
+    write = access(MARKED, page, 1'b1, 1'b0);
+    read = access(MARKED, other, 1'b0, 1'b0);
+    drain(1000);
+    expect_result(read, EGR_TRANSLATED, 3'd0, "marked read miss of another page");
+    expect_after(read, write, "marked read miss of another page");
+    expect_reads("marked read miss of another page", l2_of(MARKED, other), mark, 1);
+    if (ar_time_of(l2_of(MARKED, other), mark) <= memory.beat_time(l2_of(MARKED, page)))
+      fail("marked read miss of another page walked before the write's walk completed");
+
+    // A write that follows a walk is pending as its leader is
+    page = new_page(MARKED, 5);
+    cached(MARKED, 1, hit);
+    mark = memory.ar_total();
+    tag = access(MARKED, page, 1'b0, 1'b0);
+    write = access(MARKED, page, 1'b1, 1'b0);
+    read = access(MARKED, hit, 1'b0, 1'b0);
+    drain(1000);
+    expect_reads("read behind a write that merged", l2_of(MARKED, page), mark, 1);
+    expect_after(write, tag, "write that merged with a read's walk");
+    expect_next(read, write, "marked read behind a write that merged");
+    page = new_page(MARKED, 5);
+    mark = memory.ar_total();
+    tag = access(MARKED, page, 1'b1, 1'b0);
+    write = access(MARKED, page, 1'b1, 1'b0);
+    read = access(MARKED, hit, 1'b0, 1'b0);
+    drain(1000);
+    expect_reads("read behind two writes of one walk", l2_of(MARKED, page), mark, 1);
+    expect_next(read, write, "marked read behind a write that follows a write's walk");
+
+    // Walks that fault at level two and at level one release the read after the fault
+    for (int level = 2; level > 0; level--) begin
+      int again;
+      page = new_page(MARKED, 10 + level);
+      if (level == 2)
+        memory.write_word(l2_of(MARKED, page), memory.read_word(l2_of(MARKED, page)) & ~64'h1);
+      else
+        memory.set_inject(l1_of(MARKED, page), RESP_SLVERR);
+      cached(MARKED, 1, hit);
+      mark = memory.ar_total();
+      write = access(MARKED, page, 1'b1, 1'b0);
+      read = access(MARKED, hit, 1'b0, 1'b0);
+      again = access(MARKED, page, 1'b0, 1'b0);
+      drain(1000);
+      expect_result(write, EGR_FAULTED, (level == 2) ? CAUSE_INVALID : CAUSE_AXI, "write miss on a faulting walk");
+      expect_result(read, EGR_TRANSLATED, 3'd0, "marked read behind a faulted walk");
+      expect_result(again, EGR_FAULTED, (level == 2) ? CAUSE_INVALID : CAUSE_AXI,
+                    "marked read of the faulting page");
+      expect_next(read, write, "marked read behind a faulted walk");
+      expect_after(again, read, "marked read of the faulting page");
+
+      // The stored read replays after the write has left, so it walks the page again
+      expect_reads("faulting page walked again by the stored read", (level == 2) ? l2_of(MARKED, page) :
+                   l1_of(MARKED, page), mark, 2);
+      if (level == 1)
+        memory.set_inject(l1_of(MARKED, page), RESP_OKAY);
+    end
+
+    // An ordered write and marked reads wait behind each other in turn
+    cached(MARKED, 1, hit);
+    cached(MARKED, 6, other);
+    tags.delete();
+    tags.push_back(access(MARKED, new_page(MARKED, 7), 1'b1, 1'b0));
+    tags.push_back(access(MARKED, hit, 1'b0, 1'b0));
+    tags.push_back(access(MARKED, other, 1'b1, 1'b1));
+    tags.push_back(access(MARKED, other, 1'b0, 1'b0));
+    tags.push_back(access(MARKED, hit, 1'b1, 1'b1));
+    tags.push_back(access(MARKED, hit, 1'b0, 1'b1));
+    drain(1000);
+    for (int i = 1; i < tags.size(); i++)
+      expect_next(tags[i], tags[i - 1], "chain of marked reads and ordered writes behind one write miss");
+
+    // A stored ordered write misses on its replay and leads a walk; the read behind it is stored again
+    cached(MARKED, 1, hit);
+    page = new_page(MARKED, 8);
+    other = new_page(MARKED, 9);
+    mark = memory.ar_total();
+    tag = access(MARKED, page, 1'b0, 1'b0);
+    write = access(MARKED, other, 1'b1, 1'b1);
+    read = access(MARKED, hit, 1'b0, 1'b0);
+    drain(1000);
+    expect_after(write, tag, "ordered write behind a read miss");
+    expect_next(read, write, "marked read behind a stored ordered write that walks");
+    expect_reads("ordered write's page walked on its replay", l2_of(MARKED, other), mark, 1);
+    if (ar_time_of(l2_of(MARKED, other), mark) <= memory.beat_time(l2_of(MARKED, page)))
+      fail("a stored ordered write walked before the read miss ahead of it completed");
+
+    // Marked streams side by side
+    cached(MARKED, 1, hit);
+    cached(MARKED_OTHER, 1, other);
+    tags.delete();
+    tags.push_back(access(MARKED, new_page(MARKED, 2), 1'b1, 1'b0));
+    tags.push_back(access(MARKED_OTHER, new_page(MARKED_OTHER, 2), 1'b1, 1'b0));
+    tags.push_back(access(MARKED, hit, 1'b0, 1'b0));
+    tags.push_back(access(MARKED_OTHER, other, 1'b0, 1'b0));
+    drain(1000);
+    expect_after(tags[2], tags[0], "marked read of the first stream");
+    expect_after(tags[3], tags[1], "marked read of the second stream");
+
+    // Mark cleared, set again, and cleared with the reserved bits set
+    for (int round = 0; round < 4; round++) begin
+      logic marked;
+      marked = round % 2 == 1;
+      set_mark(MARKED, marked);
+      void'(config_read(MARKED, REG_DESC_HI));
+      drain(500);
+      strict_hit_case(MARKED, marked, 1'b0, marked ? "mark set again" : "mark cleared");
+    end
+    set_mark(MARKED, 1'b1);
+    drain(500);
+
+    // A stream set up again from its low word keeps the mark of its new high word
+    for (int marked = 0; marked < 2; marked++) begin
+      logic [63:0] high;
+      high = shadow_word[MARKED][REG_DESC_HI];
+      high[63] = 1'(marked);
+      void'(config_write(MARKED, REG_DESC_LO, shadow_word[MARKED][REG_DESC_LO]));
+      for (int k = 0; k < 4; k++)
+        void'(config_write(MARKED, REG_SUBWIN0 + k, subwin(1, 1, 2'b00)));
+      void'(config_write(MARKED, REG_DESC_HI, high));
+      drain(500);
+      strict_hit_case(MARKED, 1'(marked), 1'b0, "stream set up again");
+    end
+
+    // Fabric reset with marked reads waiting: the write aborts, the reads replay behind its fault
+    cached(MARKED, 1, hit);
+    begin
+      int second;
+      page = new_page(MARKED, 12);
+      memory.set_delay(l2_of(MARKED, page), slow_read_cycles(400));
+      factory.default_mode = EXPECT_ABORT;
+      write = access(MARKED, page, 1'b1, 1'b0);
+      second = access(MARKED, new_page(MARKED, 13), 1'b0, 1'b0);
+      factory.default_mode = EXPECT_EXACT;
+      read = access(MARKED, hit, 1'b0, 1'b0);
+      cycles(60);
+      if (done_egress.exists(write) || done_egress.exists(read))
+        fail("bench error: the write or the marked read left before the fabric reset");
+      assert_fabric_reset(0.4);
+      drain(600);
+      expect_result(write, EGR_FAULTED, CAUSE_ABORT, "write miss aborted by the fabric reset");
+      expect_result(read, EGR_TRANSLATED, 3'd0, "marked read hit behind an aborted walk");
+      expect_result(second, EGR_FAULTED, CAUSE_ABORT, "marked read miss replayed while the fabric is in reset");
+      expect_after(read, write, "marked read behind an aborted walk");
+      expect_after(second, write, "marked read miss behind an aborted walk");
+      release_fabric_reset(0.5);
+      memory.clear_delays();
+      cycles(60);
+      strict_hit_case(MARKED, 1'b1, 1'b0, "after the fabric reset");
+    end
+
+    // Core reset with a marked read waiting, then the stream is set up again
+    begin
+      longint release_cycle;
+      page = new_page(MARKED, 14);
+      memory.set_delay(l2_of(MARKED, page), slow_read_cycles(150));
+      void'(access(MARKED, page, 1'b1, 1'b0));
+      read = access(MARKED, hit, 1'b0, 1'b0);
+      cycles(40);
+      if (done_egress.exists(read))
+        fail("bench error: the marked read left before the core reset");
+      core_reset_at(0.58, 4, 0.3);
+      release_cycle = core_cycle;
+      tag = translate(MARKED, hit | 48'h10, 1'b0, 1'b0, 3);
+      wait_done(tag, 100);
+      expect_result(tag, EGR_FAULTED, CAUSE_WINDOW, "marked stream after the core reset");
+      if (accept_cycle_of[tag] > release_cycle + 6)
+        fail("first request after the core reset accepted late");
+      memory.clear_delays();
+      setup_paged_stream(MARKED, 1'b0);
+      setup_paged_stream(UNMARKED, 1'b0);
+      setup_paged_stream(MARKED_OTHER, 1'b0);
+      set_mark(MARKED, 1'b1);
+      set_mark(MARKED_OTHER, 1'b1);
+      drain(1000);
+      strict_hit_case(MARKED, 1'b1, 1'b0, "after the core reset");
+    end
+
+    // Full miss buffer: the fabric takes no read, marked reads fill the entries behind one write miss
+    begin
+      logic [47:0] hits [4];
+      int          low_run;
+      int          waited;
+      for (int i = 0; i < 4; i++)
+        cached(MARKED, 1, hits[i]);
+      memory_latency(2, 6);
+      memory.ar_mode = 2;
+      tags.delete();
+      write = access(MARKED, new_page(MARKED, 15), 1'b1, 1'b0);
+      for (int i = 0; i < miss_entries + 8; i++)
+        tags.push_back(i % 3 == 2 ? access(MARKED, new_page(MARKED, 16), 1'b0, 1'b0) :
+                       access(MARKED, hits[i % 4], 1'b0, 1'b0));
+      low_run = 0;
+      waited = 0;
+      while (low_run < 40) begin
+        @(posedge core_clk);
+        low_run = dut_req_ready ? 0 : low_run + 1;
+        if (++waited > 2000)
+          fail("req_ready never settled low with marked reads held");
+      end
+      $display("strict: %0d requests held behind one write miss, %0d entries", outstanding.size(), miss_entries);
+      if (outstanding.size() != miss_entries + 2)
+        fail($sformatf("%0d requests held behind a write miss, expected the miss buffer plus the intake (%0d)",
+                       outstanding.size(), miss_entries + 2));
+      memory.ar_mode = 0;
+      drain(3000);
+      foreach (tags[i])
+        expect_after(tags[i], write, "marked read of a full miss buffer");
+    end
+
+    // Mixed traffic of marked and unmarked streams over cached and fresh pages
+    begin
+      logic [7:0]  pool_streams [3];
+      logic [47:0] pool [3][6];
+      pool_streams = '{MARKED, MARKED_OTHER, UNMARKED};
+      for (int s = 0; s < 3; s++)
+        for (int i = 0; i < 6; i++)
+          cached(pool_streams[s], 1, pool[s][i]);
+      egress_ready_pct = 70;
+      memory_latency(2, 20);
+      for (int i = 0; i < 300; i++) begin
+        int s;
+        while (factory.queue.size() > 2)
+          @(posedge core_clk);
+        s = chance(60) ? 0 : random_range(1, 2);
+        page = chance(30) ? new_page(pool_streams[s], 20 + random_range(0, 3)) : pool[s][random_range(0, 5)];
+        void'(access(pool_streams[s], page, chance(40), chance(30)));
+      end
+      drain(3000);
+    end
+  endtask
+
   initial begin
     for (int s = 0; s < 256; s++) begin
       shadow_valid[s] = 1'b0;
@@ -2737,7 +3261,7 @@ module iommu_tb;
 
     case (test_name)
       "workload", "ordering", "merge", "faults", "config", "credits", "core_reset", "fabric_reset", "egress",
-      "random": run_started = 1'b1;
+      "random", "strict": run_started = 1'b1;
       default: fail({"unknown test ", test_name});
     endcase
   end
@@ -2832,6 +3356,14 @@ module iommu_tb;
     wait (run_started);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "strict") begin
+      test_strict();
       finish_run();
     end
   end
