@@ -80,7 +80,8 @@ proc eco_net {name} {
 }
 
 proc eco_cell {name master connections source} {
-  global new_cells
+  global new_cells source_master
+  set source_master($name) $master
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
     utl::error FLW 973 "eco: cannot create $name ($master, from $source)."
@@ -340,6 +341,47 @@ foreach entry $new_registers {
   }
   note [format "register %s: leaf %s, ahead of %s in its chain, %.1f um away" [$inst getName] \
     [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
+}
+
+# Sizing of the new cells
+# The ECO netlist's sizes come from synthesis without wires, and the change
+# sits in the ordering loop. Every start cell is dont_touch, so repair can
+# only resize new cells, which are then legalized again on their own.
+if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
+  if {$route} {
+    set_propagated_clock [all_clocks]
+  }
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  estimate_parasitics -placement
+  with_output_to_variable before_sizing { report_worst_slack -max -digits 1 }
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  with_output_to_variable after_sizing { report_worst_slack -max -digits 1 }
+  set resized 0
+  foreach inst $new_cells {
+    set name [$inst getName]
+    if {[info exists source_master($name)] && $source_master($name) ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists was($name)] && [lindex $was($name) 2] eq "PLACED" \
+        && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  note "sizing: $resized new cells resized; worst setup slack [string trim $before_sizing] before, [string trim $after_sizing] after"
 }
 
 global_connect

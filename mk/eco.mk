@@ -62,6 +62,7 @@ ECO_SYNTH_RESULTS = $(FLOW_WORK)/results/asap7/iommu/$(ECO_SYNTH_VARIANT)
 ECO_VARIANT = eco
 ECO_DRT_ITERATIONS ?= 8
 ECO_PLACE ?= centroid
+ECO_SIZE ?= 1
 ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Placed database of the timing trial and its variant
@@ -90,7 +91,7 @@ define eco_apply
 	  --report $(FLOW_WORK)/results/asap7/iommu/$(1)/eco_patch.txt
 	ECO_PATCH=$(FLOW_WORK)/results/asap7/iommu/$(1)/eco_patch.tcl \
 	ECO_REPORT=$(FLOW_WORK)/results/asap7/iommu/$(1)/eco.txt \
-	ECO_ROUTE=$(3) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_PLACE=$(ECO_PLACE) \
+	ECO_ROUTE=$(3) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_PLACE=$(ECO_PLACE) ECO_SIZE=$(ECO_SIZE) \
 	  $(call ORFS_AT,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/eco/strict_reads.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cat $(FLOW_WORK)/results/asap7/iommu/$(1)/eco.txt
 endef

@@ -155,10 +155,12 @@ class Netlist:
 
     @staticmethod
     def clean(name):
+        """A Verilog name as the database spells it: escaped names keep their
+        brackets escaped."""
         name = name.strip()
         if name.startswith("\\"):
-            name = name[1:]
-        return name.strip()
+            name = name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+        return name
 
     def expand(self, declaration):
         match = re.match(r"\s*(?:\[(\d+):(\d+)\])?\s*(.*)", declaration)
