@@ -14,9 +14,12 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x + 2 * $site_width}] $y
     set moved [$inst getName]
   }
+  # The flop is one of the egress buffer's, which the change leaves alone
   if {[string match SDF* $master] && [llength $leaves] < 2} {
     set leaf [[$inst findITerm CLK] getNet]
-    if {[llength $leaves] == 0 || [lindex $leaves 0 1] ne $leaf} {
+    if {[llength $leaves] == 0 && [string match u_egress.* [$inst getName]]} {
+      lappend leaves [list $inst $leaf]
+    } elseif {[llength $leaves] == 1 && [lindex $leaves 0 1] ne $leaf} {
       lappend leaves [list $inst $leaf]
     }
   }
