@@ -37,12 +37,11 @@ array set was {}
 foreach inst [$block getInsts] {
   set was([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-set start_count [llength [$block getInsts]]
-
 if {$route} {
   remove_fillers
   global_route -start_incremental
 }
+set start_count [llength [$block getInsts]]
 
 # Patch commands
 set new_cells {}
