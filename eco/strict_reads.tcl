@@ -18,7 +18,7 @@ foreach var {ECO_PATCH ECO_REPORT ECO_ROUTE ECO_DRT_ITERATIONS} {
 set out $::env(RESULTS_DIR)
 set route $::env(ECO_ROUTE)
 set report [open $::env(ECO_REPORT) w]
-proc note {text} {
+proc eco_note {text} {
   global report
   puts $report $text
   flush $report
@@ -48,10 +48,10 @@ set new_cells {}
 set new_registers {}
 array set touched {}
 
-proc touch {net} {
+proc eco_touch {net} {
   global touched
   if {$net ne "NULL" && ![$net isSpecial]} {
-    set touched([$net getName]) 1
+    set touched([$net getId]) $net
   }
 }
 
@@ -88,7 +88,7 @@ proc eco_cell {name master connections source} {
   foreach {pin net_name} $connections {
     set net [find_net $net_name]
     [$inst findITerm $pin] connect $net
-    touch $net
+    eco_touch $net
   }
   lappend new_cells $inst
 }
@@ -122,8 +122,8 @@ proc eco_move {old_name new_name} {
     $bterm disconnect
     $bterm connect $new
   }
-  touch $old
-  touch $new
+  eco_touch $old
+  eco_touch $new
 }
 
 proc eco_rewire {inst_name pin bit new_name old_name} {
@@ -136,11 +136,11 @@ proc eco_rewire {inst_name pin bit new_name old_name} {
   if {$old eq "NULL" || [$old getName] ne $old_name} {
     utl::error FLW 975 "eco: $inst_name/$pin is not on net $old_name."
   }
-  touch $old
+  eco_touch $old
   $iterm disconnect
   set new [find_net $new_name]
   $iterm connect $new
-  touch $new
+  eco_touch $new
 }
 
 proc eco_remove {inst_name} {
@@ -162,19 +162,19 @@ proc eco_remove {inst_name} {
       }
       lappend empty $net
     } else {
-      touch $net
+      eco_touch $net
     }
   }
   odb::dbInst_destroy $inst
   foreach net $empty {
-    unset -nocomplain touched([$net getName])
+    unset -nocomplain touched([$net getId])
     odb::dbNet_destroy $net
   }
 }
 
 source $::env(ECO_PATCH)
 set removed [expr {$start_count - [llength [$block getInsts]] + [llength $new_cells]}]
-note "patch: [llength $new_cells] cells added, [llength $new_registers] of them registers; $removed cells removed"
+eco_note "patch: [llength $new_cells] cells added, [llength $new_registers] of them registers; $removed cells removed"
 
 # Placement
 # Each new cell starts at the centre of the pins that it connects to, found
@@ -196,7 +196,7 @@ set space_y0 [$whitespace yMin]
 set space_x1 [$whitespace xMax]
 set space_y1 [$whitespace yMax]
 set clamp [expr {[info exists ::env(ECO_PLACE)] && $::env(ECO_PLACE) eq "whitespace"}]
-note [format "whitespace: %.2f %.2f to %.2f %.2f um; cells placed %s" [expr {$space_x0 / double($dbu)}] \
+eco_note [format "whitespace: %.2f %.2f to %.2f %.2f um; cells placed %s" [expr {$space_x0 / double($dbu)}] \
   [expr {$space_y0 / double($dbu)}] [expr {$space_x1 / double($dbu)}] [expr {$space_y1 / double($dbu)}] \
   [expr {$clamp ? "inside it" : "at the centre of their pins"}]]
 
@@ -269,7 +269,7 @@ foreach inst $new_cells {
     incr far
   }
 }
-note "placement: $moved cells of the start database moved; $far of [llength $new_cells] new cells outside the whitespace"
+eco_note "placement: $moved cells of the start database moved; $far of [llength $new_cells] new cells outside the whitespace"
 
 # Clock and scan of the new registers
 # Each joins the clock leaf of the nearest scan flop of its clock and goes
@@ -336,9 +336,9 @@ foreach entry $new_registers {
   [$inst findITerm SI] connect $shift_in
   [$nearest findITerm SI] connect [[$inst findITerm QN] getNet]
   foreach net [list $leaf $shift_in [[$inst findITerm QN] getNet] [[$nearest findITerm SE] getNet]] {
-    touch $net
+    eco_touch $net
   }
-  note [format "register %s: leaf %s, ahead of %s in its chain, %.1f um away" [$inst getName] \
+  eco_note [format "register %s: leaf %s, ahead of %s in its chain, %.1f um away" [$inst getName] \
     [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
@@ -380,17 +380,16 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
       $inst setPlacementStatus PLACED
     }
   }
-  note "sizing: $resized new cells resized; worst setup slack [string trim $before_sizing] before, [string trim $after_sizing] after"
+  eco_note "sizing: $resized new cells resized; worst setup slack [string trim $before_sizing] before, [string trim $after_sizing] after"
 }
 
 global_connect
 
 # Wires of the touched nets go; the router lays them anew
-proc destroy_wires {names} {
+proc eco_destroy_wires {nets} {
   set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
+  foreach net $nets {
+    if {[$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
@@ -403,15 +402,22 @@ proc destroy_wires {names} {
 }
 
 if {!$route} {
-  note "nets touched: [array size touched]; not routed (ECO_ROUTE = 0)"
+  eco_note "nets touched: [array size touched]; not routed (ECO_ROUTE = 0)"
   close $report
   write_db $out/3_place.odb
   write_sdc -no_timestamp $out/3_place.sdc
   exit
 }
 
-set destroyed [destroy_wires [array names touched]]
-note "routing: wires of $destroyed of [array size touched] touched nets removed"
+set touched_nets {}
+foreach {id net} [array get touched] {
+  lappend touched_nets $net
+}
+if {[catch {eco_destroy_wires $touched_nets} destroyed]} {
+  puts $::errorInfo
+  error $destroyed
+}
+eco_note "routing: wires of $destroyed of [array size touched] touched nets removed"
 global_route -end_incremental
 
 # The router can stop with DRT-1231 (a pin without an access point) on nets
@@ -422,24 +428,24 @@ if {[catch {detailed_route {*}$drt_args} message]} {
   if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
     error $message
   }
-  note "detailed route stopped: $message"
-  set names {}
+  eco_note "detailed route stopped: $message"
+  set nets {}
   foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
     set inst [$block findInst $word]
     if {$inst ne "NULL"} {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
-          lappend names [[$iterm getNet] getName]
+          lappend nets [$iterm getNet]
         }
       }
     } elseif {[$block findNet $word] ne "NULL"} {
-      lappend names $word
+      lappend nets [$block findNet $word]
     }
   }
-  if {[llength $names] == 0} {
+  if {[llength $nets] == 0} {
     error "eco: no cell or net named in '$message'"
   }
-  note "routing again: wires of [destroy_wires $names] more nets removed"
+  eco_note "routing again: wires of [eco_destroy_wires $nets] more nets removed"
   detailed_route {*}$drt_args
 }
 

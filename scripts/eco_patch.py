@@ -869,59 +869,70 @@ def main():
               f"{describe(recipe)}, {cost} new cells, {gain} input-patterns mended")
         patch.simulate()
 
-    # Inputs left: each takes the ECO netlist's data cone, built from nets
-    # that the patched netlist already has wherever it can
-    for sink in changed_sinks():
-        eco_sink = eco_sink_of[sink]
-        old = sink_net(base, sink)
-        new = patch.map_net(sink_net(eco, eco_sink))
-        patch.rewire(sink, old, new)
-        points.append((old, ("cone", sink_net(eco, eco_sink)), None, None))
-    print(f"eco_patch: {len(points)} points, {len(patch.new_cells)} new cells")
-
-    # New registers with their data cones
+    # New registers, their data inputs still open
     for name in added_registers:
         master, pins = eco.instances[name]
         if "QN" not in pins or not pins["QN"]:
             fail(f"new register {name} has no QN")
         output = patch.eco_leaf(eco.aliases.get(pins["QN"][0], pins["QN"][0]))
-        connections = {"QN": output}
-        for pin, nets in pins.items():
-            if not nets or pin in SCAN_PINS or pin == "CLK" or pin == "QN":
-                continue
-            net = patch.map_net(eco.aliases.get(nets[0], nets[0]))
-            base.instances[name][1][pin] = [net]
-            base.loads.setdefault(net, []).append((name, pin, 0))
-            connections[pin] = net
         clock = eco.aliases.get(pins["CLK"][0], pins["CLK"][0]) if pins.get("CLK") else None
         if clock not in CLOCK_PORTS:
             fail(f"new register {name} is clocked from {clock}, not from a clock port")
-        patch.new_registers.append((name, master, clock, connections))
+        patch.new_registers.append((name, master, clock, {"QN": output}))
+        for pin, nets in pins.items():
+            if nets and pin not in SCAN_PINS and pin not in ("CLK", "QN"):
+                open_net = patch.new_net()
+                base.instances[name][1][pin] = [open_net]
+                base.loads.setdefault(open_net, []).append((name, pin, 0))
+                targets[(name, pin, 0)] = eco_values.get(sink_net(eco, (name, pin, 0)))
+                eco_sink_of[(name, pin, 0)] = (name, pin, 0)
+    patch.simulate()
 
-    # Proof by simulation of the patched start netlist, with two fresh sets
-    # of patterns
-    for seed in (arguments.seed + 1, arguments.seed + 2):
-        fresh = Leaves(seed)
-        patch.leaf_values = leaf_values(base, base_pairing, "base", fresh)
+    def use_patterns(leaves_object):
+        patch.leaf_values = leaf_values(base, base_pairing, "base", leaves_object)
         patch.simulate()
-        eco_fresh, _ = eco_sim.evaluate(leaf_values(eco, eco_pairing, "eco", fresh))
-        mismatches = []
-        for sink in sink_pins(eco, eco_cells):
-            partner = partner_in_base(sink[0]) or sink[0]
-            mine = patch.values.get(sink_net(base, (partner,) + sink[1:]))
-            if mine is None or mine != eco_fresh.get(sink_net(eco, sink)):
-                mismatches.append((partner,) + sink[1:])
-        for port in eco.outputs:
-            sink = ("port", port, 0)
-            if not port.startswith("scan_out") and patch.values.get(sink_net(base, sink)) != eco_fresh.get(sink_net(eco, sink)):
-                mismatches.append(sink)
-        if mismatches:
-            fail(f"the patched netlist differs at {len(mismatches)} inputs, first {mismatches[:3]}")
-    print("eco_patch: the patched start netlist matches the ECO netlist at every register, macro and port")
+        values, _ = eco_sim.evaluate(leaf_values(eco, eco_pairing, "eco", leaves_object))
+        patch.eco_values = values
+        for sink in targets:
+            targets[sink] = values.get(sink_net(eco, eco_sink_of[sink]))
+
+    # Inputs left, the new registers' among them: each takes the ECO
+    # netlist's data cone, built from nets that the patched netlist already
+    # has wherever it can. The patched netlist is then simulated with fresh
+    # patterns, and what they show is mended the same way, until two fresh
+    # sets in a row show nothing.
+    seed = arguments.seed
+    clean = 0
+    for attempt in range(12):
+        left = changed_sinks()
+        for sink in left:
+            eco_sink = eco_sink_of[sink]
+            old = sink_net(base, sink)
+            new = patch.map_net(sink_net(eco, eco_sink))
+            patch.rewire(sink, old, new)
+            points.append((old, ("cone", sink_net(eco, eco_sink)), None, None))
+        if left:
+            patch.simulate()
+            if changed_sinks():
+                fail(f"{len(changed_sinks())} inputs still differ after their cones were copied")
+        if attempt > 0:
+            clean = 0 if left else clean + 1
+            print(f"eco_patch: fresh patterns {attempt}: {len(left)} inputs mended")
+        if clean == 2:
+            break
+        seed += 1
+        use_patterns(Leaves(seed))
+    else:
+        fail("fresh patterns kept finding differences")
+    for name, master, clock, connections in patch.new_registers:
+        for pin, nets in base.instances[name][1].items():
+            connections[pin] = nets[0]
+    print(f"eco_patch: {len(points)} points, {len(patch.new_cells)} new cells; "
+          "the patched start netlist matches the ECO netlist at every register, macro and port")
 
     # Sweep: cells of the start netlist whose outputs lost every load
     removed = []
-    work = [old for old, _ in patch.moves]
+    work = [old for old, _ in patch.moves] + [old for _, old, _ in patch.rewires]
     while work:
         net = work.pop()
         if base.loads.get(net):
