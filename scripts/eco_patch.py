@@ -1119,7 +1119,10 @@ def write_patch(path, patch, removed):
         lines.append(f"eco_move {tcl(old)} {tcl(new)}")
     lines.append("")
     lines.append("# Inputs that take the ECO netlist's data cone: cell, pin, bit, new net, old net")
+    registers = {name for name, _, _, _ in patch.new_registers}
     for (instance, pin, bit), old, new in patch.rewires:
+        if instance in registers:
+            continue
         lines.append(f"eco_rewire {tcl(instance)} {pin} {bit} {tcl(new)} {tcl(old)}")
     lines.append("")
     lines.append("# Cells left without a load")

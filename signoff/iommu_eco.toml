@@ -2,10 +2,33 @@ include = "signoff/iommu.limits.toml"
 design = "designs/iommu_eco.json"
 patience = 4
 
+# The ECO database and its start. A start other than the base's final
+# database (make flow-eco ECO_START=...) is named with -D start=VARIANT/STAGE.
+[vars]
+eco = "eco/6_final"
+start = "base/6_final"
+
+# The ECO RTL's own synthesis (make eco-synth), before the scan swap, as the
+# base's files.synth is
 [files]
-synth = "build/flow/results/asap7/iommu/eco/1_2_yosys.v"
-odb = "build/flow/results/asap7/iommu/eco/6_final.odb"
-gds = "build/flow/results/asap7/iommu/eco/6_final.gds"
+synth = "build/flow/results/asap7/iommu/eco_synth/1_2_yosys.v"
+odb = "build/flow/results/asap7/iommu/$eco.odb"
+gds = "build/flow/results/asap7/iommu/$eco.gds"
+
+# Frozen against the start. The two flops of the change join existing clock
+# leaves, and the gates that the patch leaves without a load are removed.
+# The removed gates are named by the start database: these are the patch's
+# own list (eco_patch.txt of the variant) for the base's placed database,
+# and the list is renewed from that file once make flow-eco has run on the
+# base's final database.
+[frozen]
+start = "build/flow/results/asap7/iommu/$start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_tlb.cmp_strict*", "u_tlb.sel_strict*",
+          "_86265_", "_86838_", "_86837_", "_86836_", "_88888_", "_88124_", "_88123_", "_85665_",
+          "_82892_", "_82891_", "_83488_", "_83487_", "_83486_", "_86915_", "_86914_", "_86913_",
+          "_88702_", "_88701_", "_88700_", "_49222_"]
+reason = "u_tlb.cmp_strict and u_tlb.sel_strict are the change's two flops, each on the clock leaf of its nearest scan flop; the other names are gates of the start that the patch left without a load (doc/plan.rst, Strictly ordered reads)"
 
 # Macros, with the project's own models
 [[macro]]
