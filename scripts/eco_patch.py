@@ -9,14 +9,14 @@ import re
 import sys
 from pathlib import Path
 
-# Pattern width, and the blocks of patterns by their share of ones: a word
-# of k random words AND-ed has ones at 2^-k, OR-ed at 1 - 2^-k. The skewed
-# blocks make wide compares (stream, page) come out equal often enough that a
-# change behind them shows in the signatures.
+# Pattern width. Patterns come in blocks, and in each block every leaf has
+# a share of ones of its own: 1/2, or 2^-k or 1 - 2^-k from a word of k
+# random words AND-ed or OR-ed. Skewed leaves make wide compares (stream,
+# page, entry) come out equal, and rare conjunctions of them occur, often
+# enough that a change behind them shows in the signatures.
 WIDTH = int(os.environ.get("ECO_WIDTH", "8192"))
-BLOCK = 512
-BLOCKS = [("and", 1), ("and", 1), ("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 5), ("or", 5),
-          ("and", 7), ("or", 7), ("and", 1), ("and", 4), ("or", 4), ("and", 6), ("or", 6), ("and", 1)]
+BLOCK = 256
+SKEWS = [1, 1, 2, 3, 4, 6]
 MASK = (1 << WIDTH) - 1
 
 # Inputs held in the functional mode
@@ -399,11 +399,13 @@ def function_table(liberty, masters):
 
 def random_signature(generator):
     signature = 0
-    for block, (operation, count) in enumerate(BLOCKS * (WIDTH // (BLOCK * len(BLOCKS)))):
+    for block in range(WIDTH // BLOCK):
+        count = generator.choice(SKEWS)
+        operation = generator.random() < 0.5
         bits = generator.getrandbits(BLOCK)
         for _ in range(count - 1):
             word = generator.getrandbits(BLOCK)
-            bits = bits & word if operation == "and" else bits | word
+            bits = bits & word if operation else bits | word
         signature |= bits << (block * BLOCK)
     return signature & MASK
 
@@ -605,6 +607,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--candidates", type=int, default=40,
                         help="points tried in each round of the search")
+    parser.add_argument("--clean-sets", type=int, default=4,
+                        help="fresh pattern sets in a row that must show no difference")
     parser.add_argument("--rounds", type=int, default=20, help="rounds of the point search")
     parser.add_argument("--least-gain", type=int, default=64,
                         help="input-patterns that a point must mend")
@@ -903,8 +907,11 @@ def main():
     # sets in a row show nothing.
     seed = arguments.seed
     clean = 0
-    for attempt in range(12):
+    rare = set()
+    for attempt in range(24):
         left = changed_sinks()
+        if attempt > 0:
+            rare |= {re.sub(r"\\\[\d+\\\]", "", register_key(sink[0])) for sink in left}
         for sink in left:
             eco_sink = eco_sink_of[sink]
             old = sink_net(base, sink)
@@ -918,12 +925,38 @@ def main():
         if attempt > 0:
             clean = 0 if left else clean + 1
             print(f"eco_patch: fresh patterns {attempt}: {len(left)} inputs mended")
-        if clean == 2:
+        if clean == arguments.clean_sets:
             break
         seed += 1
         use_patterns(Leaves(seed))
     else:
         fail("fresh patterns kept finding differences")
+    # A register array with one entry that fresh patterns caught can hide
+    # the same rare difference in its other entries. Every entry takes the
+    # ECO data cone, reusing only nets outside the points' fan-out, whose
+    # functions the patch did not touch.
+    behind_points = set()
+    for _, net in patch.moves:
+        if net in base.driver:
+            trial = try_point(patch, base, liberty, functions, net, targets, sink_net)
+            if trial is not None:
+                behind_points |= trial[3]
+    siblings = [sink for sink in targets if sink[0] != "port" and
+                re.sub(r"\\\[\d+\\\]", "", register_key(sink[0])) in rare and
+                not any(done == sink for done, _, _ in patch.rewires)]
+    patch.forbidden = behind_points
+    for sink in siblings:
+        old = sink_net(base, sink)
+        new = patch.map_net(sink_net(eco, eco_sink_of[sink]))
+        if new != old:
+            patch.rewire(sink, old, new)
+            points.append((old, ("cone", sink_net(eco, eco_sink_of[sink])), None, None))
+    patch.forbidden = set()
+    patch.simulate()
+    if changed_sinks():
+        fail(f"{len(changed_sinks())} inputs differ after the register arrays' cones were copied")
+    print(f"eco_patch: {len(siblings)} entries of {sorted(rare)} take their ECO data cones")
+
     for name, master, clock, connections in patch.new_registers:
         for pin, nets in base.instances[name][1].items():
             connections[pin] = nets[0]
