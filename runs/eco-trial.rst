@@ -17,44 +17,45 @@ Patch
 -----
 
 ``scripts/eco_patch.py`` compares the start netlist with the ECO netlist at
-every register, macro and port input by random simulation. 277 register
+every register, macro and port input by random simulation. 352 register
 inputs differ, all in the miss buffer's entry update behind the ORD
 decision (``age``, ``same_older``, ``state``, ``link_*``, ``has_slot``,
 ``valid``, ``free_count``) and the fault record it feeds. One net of the
 start netlist, the one that the ORD decision's wait term fans out from,
-takes the ECO netlist's new term (27 new cells) and mends all but a few
-of them. Fresh pattern sets then found four inputs that differ only in
-rare patterns (``has_slot`` of four entries). Each took the ECO netlist's
-data cone, built from existing nets where they match, and two more fresh
-sets found nothing:
+takes the inverse of the ECO netlist's new term (27 new cells) and mends
+all but a few of them:
 
-    eco_patch: 277 register, macro and port inputs differ
-    eco_patch: round 0: 277 inputs differ; _14173_ takes not eco net _14208_, 27 new cells, 703 input-patterns mended
-    eco_patch: fresh patterns 1: 1 inputs mended
-    ...
-    eco_patch: fresh patterns 6: 0 inputs mended
-    eco_patch: 12 points, 58 new cells; the patched start netlist matches the ECO netlist at every register, macro and port
+    eco_patch: 352 register, macro and port inputs differ
+    eco_patch: round 0: 352 inputs differ; _14173_ takes not eco net _14208_, 27 new cells, 1667 input-patterns mended
 
-The patch adds 58 gates (15 of them inverters) and the two flops
-``u_tlb.cmp_strict`` and ``u_tlb.sel_strict``, and removes 20 gates left
+Fresh pattern sets then found ``has_slot`` entries whose next state still
+differed in rare patterns. Each took the ECO netlist's data cone, built
+from existing nets where they match, and so did the two entries that no
+pattern had caught, once four fresh sets in a row found nothing more.
+The first version of the stage stopped after two clean sets and copied no
+further entries: sign-off's equiv then failed on that database with three
+entries (``u_missbuf.has_slot[9]`` to ``[11]``, ``--out /tmp/ecoflow-1``),
+which is why the stage now does both.
+
+The patch adds 86 gates (15 of them inverters) and the two flops
+``u_tlb.cmp_strict`` and ``u_tlb.sel_strict``, and removes 33 gates left
 without a load. Each new cell starts at the centre of the pins that it
 connects to, and only new cells are legalized (largest move 19 um). The
 two flops joined the chains of ``u_intake.rd_op[18]`` and
-``u_tlb.sel_op[102]``, 1.2 um away, on the same clock net.
+``u_tlb.sel_op[102]``, 1.2 and 1.4 um away, on the same clock net.
 
 None of the new cells landed in the whitespace that the floorplan keeps
 for the change (30 x 16.2 um at x = 215 um, y = 102 um). The ORD logic
 was placed 150 um west of it, by the sub-window pin channels: the miss
 buffer's ``state`` flops at x = 51 to 67 um and ``age`` at 36 to 51 um,
-y = 109 to 127 um. The new gates went to x = 59 to 79 um, y = 100 to 124
-um, beside them, and the two flops and their gates to x = 102 to 106 um
-by the ``u_tlb`` stage registers. Cells forced into the whitespace would
+y = 109 to 127 um. The new gates went to x = 48 to 137 um, most of them
+beside those flops and the rest by the ``u_tlb`` stage registers. Cells forced into the whitespace would
 add about 300 um of wire to the loop, so the stage places by connection
 and the whitespace stays unused (``ECO_PLACE = whitespace`` keeps the
 other choice; it was not timed).
 
-The new cells come with the ECO netlist's sizes. With them the ordering
-loop was at -105.1 ps (the flow's own timing in the ECO script). The
+The new cells come with the ECO netlist's sizes. With them the worst
+setup slack was -123.3 ps (the flow's own timing in the ECO script). The
 stage then lets ``repair_timing`` resize the new cells only, every start
 cell being dont_touch; five cells were resized.
 
@@ -64,29 +65,29 @@ Timing at SS
 ================  ==============  ==============
 Group             Before          After
 ================  ==============  ==============
-ordering_loop     +88.8 ps        +11.2 ps
-core_clk setup    +29.7 ps        +11.2 ps
+ordering_loop     +88.8 ps        +10.7 ps
+core_clk setup    +29.7 ps        +10.7 ps
 core_clk hold     +9.2 ps         +9.2 ps
 sram_read         +136.5 ps       +136.5 ps
 hold_fanout       +158.8 ps       +147.6 ps
 fabric_clk setup  +64.5 ps        +64.5 ps
 ================  ==============  ==============
 
-The loop loses 77.6 ps, more than the 60 ps that the plan keeps for the
+The loop loses 78.1 ps, more than the 60 ps that the plan keeps for the
 change, and no endpoint fails at placement. The worst path after the
 change starts at ``u_missbuf.valid[6]``, passes the older-set reduction
-(``_49200_``, 342 ps) and then five new cells (``eco_cell_7``,
-``eco_cell_17``, ``eco_cell_25``, ``eco_cell_26`` and ``eco_cell_27``, 257
+(``_49200_``, 343 ps) and then five new cells (``eco_cell_7``,
+``eco_cell_17``, ``eco_cell_25``, ``eco_cell_26`` and ``eco_cell_27``, 269
 ps) before the unchanged ORD logic, and ends at
-``u_missbuf.has_slot[10]/D`` at 1,105.6 ps. The new term is a second
+``u_missbuf.link_entry[9]/D`` at 1,101.2 ps. The new term is a second
 reduction of the older set behind the first one, not beside it, because
 the patch takes the ECO netlist's term as synthesis built it.
 
 Checks on the trial database
 ----------------------------
 
-``make eco-targets`` (start ``base/3_place.odb``): 60 cells added, none
-moved (0.11% of 54,312, limit 1%), 20 removed, none resized, both new
+``make eco-targets`` (start ``base/3_place.odb``): 88 cells added, none
+moved (0.16% of 54,312, limit 1%), 33 removed, none resized, both new
 flops on existing clock nets: ``ECO TARGETS PASS``. The scan shift through
 the trial netlist: ``SCAN PASS 24 chains 8844 flops``.
 ``make eco-targets-selftest`` on the same database moved one unchanged
@@ -96,7 +97,25 @@ failed with both findings, as it must.
 What was not run
 ----------------
 
+Sign-off on this database, ``signoff run signoff/iommu_eco.toml --only
+frozen,equiv -D eco=eco_trial/3_place -D start=base/3_place --out
+/tmp/ecoflow-2``:
+
+    PASS  frozen       7 of 7 items passed, 63 s
+            note: placement: frozen.except allows 33 changes
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  equiv        6 of 6 items passed, 88 s
+            note: compared only with scan_en = 0, test_mode = 0
+
+What was not run
+----------------
+
 The trial stops at placement: no tree, no route, no extraction, and no FF
 corner. S5 stays open until the routed ECO database of the base is timed
-with extracted parasitics. Sign-off's frozen and equiv checks on this
-database are recorded below if they ended.
+with extracted parasitics; the base's final database did not exist yet.
+The stage's route was tried on the routed database of the channel
+floorplan (``pass3/6_final.odb``, with the ECO RTL synthesized by the flow
+of that pass): the patch, placement, sizing and scan went through, and
+the detailed router was still in its first iteration, 10% through after
+12 minutes on 4 threads, when this record was written. The whitespace
+placement (``ECO_PLACE = whitespace``) was not timed.
