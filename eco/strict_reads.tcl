@@ -1,12 +1,7 @@
-# Strictly ordered reads (iommu_eco) by script on the closed base database
-#
-# Runs through OpenROAD-flow-scripts' 'run' target in the ECO variant, whose
-# results folder holds the start database as 5_eco_start.odb (make flow-eco).
-# The patch (scripts/eco_patch.py) lists the cells, registers and rewiring
-# that turn the start netlist into the ECO netlist. With ECO_ROUTE = 0 the
-# script stops after placement and writes 3_place.odb, for timing trials on a
-# placed database.
+# Strictly ordered reads (iommu_eco) on a copy of the closed base database
 
+# make copies the start database into this variant as 5_eco_start, and the
+# flow's 'run' target loads it with the platform's libraries and corners.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 
@@ -413,10 +408,7 @@ set touched_nets {}
 foreach {id net} [array get touched] {
   lappend touched_nets $net
 }
-if {[catch {eco_destroy_wires $touched_nets} destroyed]} {
-  puts $::errorInfo
-  error $destroyed
-}
+set destroyed [eco_destroy_wires $touched_nets]
 eco_note "routing: wires of $destroyed of [array size touched] touched nets removed"
 global_route -end_incremental
 

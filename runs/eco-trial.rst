@@ -116,6 +116,9 @@ with extracted parasitics; the base's final database did not exist yet.
 The stage's route was tried on the routed database of the channel
 floorplan (``pass3/6_final.odb``, with the ECO RTL synthesized by the flow
 of that pass): the patch, placement, sizing and scan went through, and
-the detailed router was still in its first iteration, 10% through after
-12 minutes on 4 threads, when this record was written. The whitespace
+the detailed router, which walks the whole block in each iteration, was
+20% through its first iteration after 24 minutes on 4 threads and held
+18.8 GB. It was stopped there, since the first iteration alone would have
+taken about two hours, and that patch came from the stage's first version,
+the one that equiv failed. The whitespace
 placement (``ECO_PLACE = whitespace``) was not timed.
