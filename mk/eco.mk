@@ -98,8 +98,10 @@ endef
 
 # Routed ECO database, then the flow's own fill, final report and GDS. The
 # do- targets run a stage without make's date checks, since the variant
-# holds only the routed database.
+# holds only the routed database. A missing start is built by the base's
+# flow first.
 flow-eco-route: eco-synth
+	test -e $(ECO_START) || $(MAKE) --no-print-directory flow-final
 	$(call eco_apply,$(ECO_VARIANT),$(ECO_START),1)
 
 flow-eco: flow-eco-route
@@ -110,6 +112,7 @@ flow-eco: flow-eco-route
 # before and after (the ordering_loop group of scripts/report_timing.tcl)
 ECO_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/iommu/$(ECO_TRIAL_VARIANT)
 eco-trial: eco-synth
+	test -e $(ECO_TRIAL_START) || $(MAKE) --no-print-directory flow-place
 	$(call eco_apply,$(ECO_TRIAL_VARIANT),$(ECO_TRIAL_START),0)
 	REPORT_DB=$(ECO_TRIAL_START) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) $(PROJECT_DIR)/scripts/report_timing.tcl > $(ECO_TRIAL_RESULTS)/timing_before.txt
