@@ -49,10 +49,13 @@ for the change (30 x 16.2 um at x = 215 um, y = 102 um). The ORD logic
 was placed 150 um west of it, by the sub-window pin channels: the miss
 buffer's ``state`` flops at x = 51 to 67 um and ``age`` at 36 to 51 um,
 y = 109 to 127 um. The new gates went to x = 48 to 137 um, most of them
-beside those flops and the rest by the ``u_tlb`` stage registers. Cells forced into the whitespace would
-add about 300 um of wire to the loop, so the stage places by connection
-and the whitespace stays unused (``ECO_PLACE = whitespace`` keeps the
-other choice; it was not timed).
+beside those flops and the rest by the ``u_tlb`` stage registers. The same patch with its cells held in
+the whitespace (``ECO_PLACE = whitespace``, variant ``eco_trial_ws``) put
+57 of the 88 there and legalized 31 just outside it, and the ordering loop
+fell to -909.1 ps on 533 endpoints (core_clk -432.4 ps on 1,602) even
+after sizing, because every path through the new term now crosses the
+block twice. The stage therefore places by connection, and the whitespace
+stays unused.
 
 The new cells come with the ECO netlist's sizes. With them the worst
 setup slack was -123.3 ps (the flow's own timing in the ECO script). The
