@@ -123,5 +123,4 @@ the detailed router, which walks the whole block in each iteration, was
 20% through its first iteration after 24 minutes on 4 threads and held
 18.8 GB. It was stopped there, since the first iteration alone would have
 taken about two hours, and that patch came from the stage's first version,
-the one that equiv failed. The whitespace
-placement (``ECO_PLACE = whitespace``) was not timed.
+the one that equiv failed.
