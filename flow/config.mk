@@ -92,7 +92,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # misses are mended by ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed route runs to its end: the router stops once no marker is left.
+# Detailed route: at most eight iterations (0 to 7). The router stops
+# earlier once no marker is left. Each of the first two takes 35 to 50
+# minutes on 14 threads, the later ones work only around the markers left.
+export DETAILED_ROUTE_END_ITERATION = 7
 # Final. The SRAM views are abstracts without a layout.
 export GDS_ALLOW_EMPTY = fakeram.*
 

@@ -4,11 +4,17 @@ SIGNOFF_CONFIG := signoff/iommu.toml
 SIGNOFF_CORES ?= 8
 PLACED_DB = build/flow/results/asap7/iommu/base/3_place.odb
 
-.PHONY: ci signoff-function signoff-early
+ECO_CONFIG := signoff/iommu_eco.toml
+
+.PHONY: ci signoff-function signoff-function-eco signoff-early
 
 # lock, design, bench, mutants and coverage on the RTL
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_CORES)
+
+# the same for the late change (iommu_eco), with its own bench run
+signoff-function-eco:
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function-eco -j $(SIGNOFF_CORES)
 
 # constraints and taps on the placed database
 signoff-early: flow-place
@@ -16,6 +22,7 @@ signoff-early: flow-place
 
 # Every step runs, and the last line counts them
 ci:
-	scripts/ci_steps.sh lint signoff-function test-sizes fourstate fourstate-selftest \
+	scripts/ci_steps.sh lint signoff-function signoff-function-eco eco-lint \
+	  eco-base-unchanged eco-base-unchanged-selftest test-sizes fourstate fourstate-selftest eco-fourstate \
 	  flow-place signoff-early check-floorplan check-floorplan-selftest \
 	  check-scan check-scan-selftest
