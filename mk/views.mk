@@ -16,9 +16,14 @@ VIEWS := $(VIEWS_DIR)/iommu.gds $(VIEWS_DIR)/iommu.lef $(VIEWS_DIR)/iommu.v $(VI
 
 .PHONY: views view-files
 
-# The flow runs first, then only the views that are out of date
-views: flow-final
+# Both revisions: the closed base, then the late change (iommu_eco) in
+# build/views/eco. The flows run first, then only the views that are out of
+# date.
+views: flow-closure-final flow-eco
 	$(MAKE) --no-print-directory view-files
+	$(MAKE) --no-print-directory view-files VIEWS_DIR=$(VIEWS_DIR)/eco \
+	  VIEWS_DB=$(FLOW_WORK)/results/asap7/iommu/eco/6_final.odb \
+	  VIEWS_GDS=$(FLOW_WORK)/results/asap7/iommu/eco/6_final.gds
 
 view-files: $(VIEWS)
 	ls -l $(VIEWS)
