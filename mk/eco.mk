@@ -54,8 +54,8 @@ eco-fourstate:
 
 # Layout of the change: a script on the closed base database
 
-# Start database: the closed base, which is the closure ECO's
-ECO_START ?= $(FLOW_WORK)/results/asap7/iommu/closure/6_final.odb
+# Start database: the base's final database
+ECO_START ?= $(FLOW_WORK)/results/asap7/iommu/base/6_final.odb
 ECO_SYNTH_VARIANT = eco_synth
 ECO_SYNTH_RESULTS = $(FLOW_WORK)/results/asap7/iommu/$(ECO_SYNTH_VARIANT)
 ECO_VARIANT = eco
@@ -100,7 +100,7 @@ endef
 # holds only the routed database. A missing start is built by the base's
 # flow first.
 flow-eco-route: eco-synth
-	test -e $(ECO_START) || $(MAKE) --no-print-directory flow-closure-final
+	test -e $(ECO_START) || $(MAKE) --no-print-directory flow-final
 	$(call eco_apply,$(ECO_VARIANT),$(ECO_START),1)
 
 flow-eco: flow-eco-route

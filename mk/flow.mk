@@ -106,7 +106,7 @@ flow-image: flow-place
 # Pictures of the routed block and of the global router's congestion
 flow-routed-image:
 	mkdir -p $(FLOW_CHECKS)
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(CLOSURE_RESULTS)/6_final.odb IMAGE_VIEW=routed \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/6_final.odb IMAGE_VIEW=routed \
 	  IMAGE_FILE=$(FLOW_CHECKS)/iommu_routed.png \
 	  $(OPENROAD) $(PROJECT_DIR)/scripts/layout_image.tcl
 

@@ -2,10 +2,10 @@ include = "signoff/iommu.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database is the closure ECO's (the routed database unchanged
-# where nothing misses); an earlier stage is named with -D final=VARIANT/STAGE.
+# The final database of the flow. The closure ECO's is named with
+# -D final=closure/6_final, an earlier stage's with -D final=VARIANT/STAGE.
 [vars]
-final = "closure/6_final"
+final = "base/6_final"
 
 [files]
 synth = "build/flow/results/asap7/iommu/base/1_2_yosys.v"
