@@ -143,8 +143,12 @@ Findings
        +34.4 ps in the second pass (``runs/signoff-second.rst``, 3,152
        markers), both below the 60 ps; +70.6 ps at SS on the routed
        database of the channel floorplan (``runs/route-channel.rst``),
-       above it, with no whole sign-off run on that database yet; no trial
-       of the late change yet
+       above it; +36.0 ps at SS on the converged route of the closure pass
+       (``runs/closure-pass.rst``), below it, with the worst path from the
+       data FIFO's read pointer through slow fan-out buffers. The late
+       change, tried on the placed base database, takes the loop from
+       +88.8 to +10.7 ps (78.1 ps, ``runs/eco-trial.rst``), more than the
+       60 ps kept for it
 
 Strictly ordered reads
 ----------------------

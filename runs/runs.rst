@@ -34,6 +34,15 @@ gap trial           5_1 grt      12       -38.4 / -1,211.5    not read     -31.9
                                                                                                           SRAMs
 route-channel       6_final      12       -17.4 / -172.4 ps   +60.0 ps     +0.3 ps       0         3294   10.8 um channel,
                                           (extracted)                                                     flow of fa09078
+closure-pass        3_place      12       +29.7 / 0 ps        +64.5 ps     +9.2 ps       n/a       n/a    54,312 cells, flow
+                                                                                                          of c1a16c4
+closure-pass        5_1 grt      12       not timed           not timed    not timed     0         n/a    522,968 um
+closure-pass        route        12       not timed           not timed    not timed     0         n/a    killed by the OOM
+(stopped)           iteration 1                                                                           handler, 24.4 GB
+closure-pass        6_final      12       -12.7 / -19.7 ps    +40.0 ps     +3.9 ps       0         0      converged in 8
+                                          (extracted)                                                     iterations
+closure ECO         5_route      12       not reached         not reached  not reached   0         686789 whole block rerouted
+(stopped)           repair                                                                                from guides
 ==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -41,11 +50,11 @@ All timing is at SS in the functional mode with placement parasitics, from
 propagated clocks from the tree on. The DRC column is the detailed router's
 own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
 ``mutants-first.rst``, ``scan-stitch.rst``, ``cts-first.rst``,
-``full-first.rst``, ``signoff-first.rst``, ``signoff-second.rst`` and
-``route-channel.rst``. The ``6_final`` row is timed
+``full-first.rst``, ``signoff-first.rst``, ``signoff-second.rst``,
+``route-channel.rst`` and ``closure-pass.rst``. The ``6_final`` row is timed
 with the flow's extraction (OpenRCX), not placement parasitics; its hold
 figure is at SS (FF: -256.1 ps). The ``signoff-second`` row is timed the
-same way (FF hold: -334.4 ps), and so is ``route-channel`` (FF hold:
--13.0 ps). The ``gap trial`` row is timed with
+same way (FF hold: -334.4 ps), and so are ``route-channel`` (FF hold:
+-13.0 ps) and the ``closure-pass`` 6_final row (FF hold: -12.8 ps). The ``gap trial`` row is timed with
 global-route parasitics (``estimate_parasitics -global_routing``) on the
 tree database of a trial floorplan; it is not routed.

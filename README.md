@@ -13,84 +13,69 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ## Targets and results
 
-Figures come from the second routed pass (`runs/signoff-second.rst`): the
-RTL of commit `eb8e5d2`, the flow of commit `3893cbc` built from synthesis
-on 14 threads, detailed routing ended after its second iteration with 3,152
-router markers left, fill and GDS, and one whole `signoff run
-signoff/iommu.toml` in both modes at SS, TT and FF (`build/signoff/full`,
-run `signoff-second`, verdict `SIGNOFF FAIL`, 19 checks passed), recorded in
-`runs/signoff.csv`. Bench, mutant and coverage figures are also those of CI.
+Figures come from the closure pass (`runs/closure-pass.rst`): the RTL frozen
+at `eb8e5d2`, the flow of commit `c1a16c4` with the router bound of
+`a48dfc5`, built from synthesis, the route converged with no marker, fill and
+GDS (`base/6_final`). Timing, slew and clock figures are from `signoff run
+--only slack,electrical,clocks` on the routed database (run `route-partial`);
+a whole `signoff run signoff/iommu.toml` on `base/6_final` was started and
+has not ended at the time of this table. Bench, mutant and coverage figures
+are those of CI.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1,176 ps, setup met with 5% OCV | **-163.4 ps**, 65 endpoints (func) | signoff-second: slack |
-| Fabric clock at SS | 1,250 ps | +45.3 ps | signoff-second, report_timing |
-| Hold at SS, TT and FF | met | **-329 to -346 ps**, 55 to 120 endpoints per corner, both modes | signoff-second: slack |
-| Clock pulse width | met | **-468 ps** on 17 miss-buffer flops | signoff-second: slack |
-| Output budget | met | **-2.6 ps** on 4 of 206 `egr_data` outputs at SS | signoff-second: slack |
-| Ordering loop reserve | 60 ps at SS | **+34.4 ps** | signoff-second, report_timing |
-| Slew and capacitance | Liberty's limits | **210 pins over at SS** (worst 1.11 ns); 1 pin at 49.8 fF | signoff-second: electrical |
-| Clock slew | 60 ps at TT | **1,043.6 ps**, 189 of 8,916 clock pins | signoff-second: clocks |
-| Port-register skew | 58.8 ps | 43.3 ps | signoff-second: clocks |
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +8.5 ps (func), +250.2 ps (shift) | route-partial: slack |
+| Fabric clock at SS | 1,250 ps | +40.0 ps | report_timing, 6_final |
+| Hold at SS | met | +3.9 ps | route-partial: slack |
+| Hold at TT and FF | met | **-4.4 ps** (2 endpoints) and **-12.8 ps** (16), scan links of miss-buffer flops, both modes | route-partial: slack |
+| Clock pulse width | met | +490 ps | route-partial: slack |
+| Output budget | met | +54.6 ps at SS | route-partial: slack |
+| Ordering loop reserve | 60 ps at SS | **+36.0 ps** | report_timing, 6_final |
+| Slew and capacitance | Liberty's limits | **5 pins over at SS** (worst 0.418 ns, scan_out buffers); capacitance met | route-partial: electrical |
+| Clock slew | 60 ps at TT | **84.4 ps** on 42 of 8,886 clock pins | route-partial: clocks |
+| Port-register skew | 58.8 ps | **61.7 ps** on 1 of 728 at SS; 44.8 ps at TT | route-partial: clocks |
 | Hit throughput | 1 translation per cycle | 1.000 | bench run `workload` |
 | Hit latency | at most 6 cycles | 5 | bench run `workload` |
-| Placed cells | about 48,000 | 52,195 (+8.7%) | check-cells |
-| SRAM macros | 12 | 12 | check-final-floorplan |
-| SLVT share | at most 25% | 18.1% | check-cells |
-| Outline | 2:1, long side east-west, 52% at start | die 269.31 x 134.66 um, 2.000:1; 53.7% final | check-final-floorplan |
-| Signal layers | M1 to M7, grid on M8 and M9 | signals on M7 and below | check-routing |
-| Routing | no open or short | **2,596 markers, 239 shorts**, no open | signoff-second: routing |
-| LVS | clean | **77 shorts** | signoff-second: lvs |
-| DRC | clean | **92 markers in 8 rules** (76 of 378 windows) | signoff-second: drc |
-| Static IR drop | within 3% per rail | VDD 2.22%, VSS 1.87% at the 24 bump pads | signoff-second: ir |
-| Power | no limit given | 65.84 mW at TT on the workload | signoff-second: power |
-| RTL match | netlist equals RTL | **open**: 801 synthesized flops without names | signoff-second: rtl |
-| Scan | chains by domain, at most about 500 flops | 24 chains, shift passes on the final netlist | scan-shift |
-| Reset | control outputs known after reset | passes | fourstate |
-| Mutants | 85% and 70% | 30 of 30 and 20 of 20 | signoff-second, CI |
-| Coverage | 90% lines and branches | 100% and 100% | signoff-second, CI |
+| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 52.1% at start | check-floorplan |
+| Routing | no open or short | router converged: 0 markers after 8 iterations | 5_2_route.log |
+| Mutants | 85% and 70% | 30 of 30 and 20 of 20 (both revisions) | CI |
+| Coverage | 90% lines and branches | 100% and 100% (both revisions) | CI |
 
-The whole run's check-by-check result is in `runs/signoff-second.rst`, and
-every failing item stands in `signoff/pending` with its figure.
+The previous whole run, of the second pass, is in `runs/signoff-second.rst`.
 
 ## Status
 
-The design is **not signed off**. It reaches GDS, and two whole sign-off
-runs have been made on it in both modes at the slow, typical and fast
-corners; the second ended with a verdict (`SIGNOFF FAIL`) and its figures
-are recorded. Every failing item is in `signoff/pending` with its figure.
+The design is **not signed off**. The closure pass rebuilt the block from
+synthesis with every fix that the second pass and the channel trial
+justified (`runs/closure-pass.rst`): the outline fixed by its coordinates,
+register names kept through synthesis, M5 straps every 10.8 um, a fan-out
+bound, scan chains ordered by place with long hops buffered, clock leaves
+split by place, and the detailed router run to convergence. Setup is met at
+every corner in both modes; the route has no marker.
 
-The timing, slew, clock and most routing failures have one cause, found in
-the second pass: the miss buffer's flops and gates lie on both sides of the
-sub-window SRAM column, over an SRAM only M6 runs east-west, and the two
-stacked SRAMs stood 1.2 um apart, so its nets and clock leaves were routed
-through that gap or round the columns. The flow at `fa09078` places the
-stacked SRAMs 10.8 um apart. Routed (`runs/route-channel.rst`, with a
-sign-off run of slack, electrical, clocks and IR only), that floorplan
-gives setup -17.4 ps at SS on 29 endpoints, hold -7.8 ps at worst on at
-most 4 endpoints, no pulse-width miss, slew over on 48 pins (worst
-0.72 ns), clock slew 75.7 ps, and an ordering-loop reserve of +70.6 ps;
-the router markers stay at about 3,300. The table above is not from it.
+Open: hold at TT and FF on 2 and 16 scan links in the miss buffer (-4.4 and
+-12.8 ps); clock slew of 84.4 ps on 42 pins; one port register 2.9 ps over
+its skew limit; five scan_out buffers over the slew limit at SS; the
+ordering-loop reserve (+36.0 ps against 60 ps); the `rtl` check's
+`walk_araddr[2:0]`, whose register bits synthesis replaces by constants.
+The closure ECO (`eco/closure.tcl`) mended the hold misses on the database
+but its detailed route rerouted the whole block from the global guides and
+was stopped, so its result is not the final database. `flow/scan_reorder.tcl`
+at the head moves the scan_out buffers to their ports; that fix has not yet
+been through a rebuild.
 
-Closed: the specification, the RTL of every unit at full size with all 12
-macros, the reference model, the self-checking bench (mutants and coverage
-pass), the Murphi models, the constraints of both modes, the flow to GDS
-with scan stitching and port buffers, the clock trees, the hand-off views,
-the IR drop at the stated bump pads, and the project's own checks (scan
-shift, four-state reset, floorplan, cells and SLVT share, routing layers,
-each with its self-test), which pass on the final database.
+The late change (`iommu_eco`): specification, Murphi model, RTL under the
+define `IOMMU_STRICT_READS`, reference model, the `strict` bench run, its
+design file and sign-off configuration, and the ECO stage (`make flow-eco`)
+are in. Without the define the flow's synthesis gives the base netlist
+line for line. On the placed base database the change passes sign-off's
+frozen and equiv checks and costs the ordering loop 78.1 ps
+(`runs/eco-trial.rst`). It has not yet been applied to the routed base.
 
-Open: a whole sign-off run on the new floorplan; the closure ECO for its
-last setup and hold misses (`make flow-closure`, written and tried only on
-a scratch database); a route without markers (more router iterations); the
-`rtl` check, which needs synthesis to keep the register names of
-two-dimensional arrays; and the late change (`iommu_eco`), not started.
-
-The RTL is frozen at commit `eb8e5d2`. Synthesized, it gives 49,584 cells,
-and the flow sizes the die to 269.31 x 134.66 um (36,265 um2) with a core of
-260.66 x 130.14 um (33,922 um2), at 52% starting utilization and 53.7% in
-the final database. After freeze, an RTL change needs a reason from a
-report, a review finding or a failing test, written in its commit message.
+The RTL is frozen at commit `eb8e5d2`. Synthesized with the closure pass's
+settings it gives 49,977 cells. After freeze, an RTL change needs a reason
+from a report, a review finding or a failing test, written in its commit
+message.
 
 ## Using the repository
 
@@ -101,13 +86,14 @@ the project builds. The Murphi models need the `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test suite that CI runs: lint, `signoff run --only lock,design,bench,mutants,coverage`, the credits case at 12, 16 and 20 entries, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan-chain checks with their self-tests |
+| `make ci` | the test suite that CI runs: lint, `signoff run --only lock,design,bench,mutants,coverage` for both revisions, the late change's lint, base-unchanged proof and four-state check, the credits case at 12, 16 and 20 entries, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan-chain checks with their self-tests |
 | `make signoff` | the flow from a clean checkout to GDS, the whole `signoff run` in both modes, and the project's own checks (scan shift simulation, four-state simulation, floorplan, cell counts and SLVT share, routing layers), each with its self-test; `make signoff-own` runs the own checks alone |
 | `make views` | hand-off views from the routed database: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC by mode |
 | `make bench` | the testbench's runs against the reference model, without `signoff` |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make flow-final` | synthesis, floorplan, placement, scan stitching, clock tree, routing, fill and GDS under `build/flow` |
 | `make flow-closure` | the closure ECO on the routed database (`eco/closure.tcl`), a variant of its own; `flow-closure-final` adds fill and GDS |
+| `make flow-eco` | the late change (`iommu_eco`) as a script on the base's final database, with fill and GDS; `make eco-targets` checks its frozen targets |
 | `make flow-routed-image`, `flow-congestion-image` | the routed picture and the global router's congestion map |
 
 `build/` holds everything that is built and is never committed.
