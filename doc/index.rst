@@ -10,4 +10,5 @@ SoC, hardened as one flat block in ASAP7.
    plan
    interface
    integration
+   handoff
    design_review

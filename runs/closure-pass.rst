@@ -129,3 +129,57 @@ starts at the data FIFO's read pointer (``u_data_fifo.r_bin[1]``, a walk
 completion), whose inverter and buffer drive 12 and 18 loads at 115 and
 123 ps of slew before the ORD decision's gates, and ends at
 ``u_missbuf.state[51]``.
+
+Sign-off
+--------
+
+One whole ``signoff run signoff/iommu.toml --record`` on ``base/6_final``
+(``make signoff-full SIGNOFF_FLAGS=--record SIGNOFF_CORES=11``, both modes,
+SS, TT and FF; ``build/signoff/full``), with ``signoff/pending`` written
+beforehand from a run of slack, electrical and clocks alone on the routed
+database (``--only slack,electrical,clocks -D final=base/5_route``, run
+``route-partial``, the same figures). Before and after, by class:
+
+==================  ===========================================  ===========================================
+Class               Second pass (before)                         Closure pass (after)
+==================  ===========================================  ===========================================
+setup at SS         -163.4 ps, 65 endpoints                      +8.5 ps (func), +250.2 ps (shift)
+hold                -346.4 / -328.6 / -334.4 ps at SS / TT / FF  +3.9 ps at SS; **-4.4 ps** (2) at TT and
+                    (55 / 87 / 120 endpoints)                    **-12.8 ps** (16) at FF, both modes
+pulse width         -467.7 ps, 17 flops                          +490 ps
+output budget       -2.6 ps, 4 outputs                           +54.6 ps
+slew                210 pins at SS, worst 1.112 ns               **5 pins at SS** (scan_out buffers, worst
+                                                                 0.418 ns); TT and FF met
+capacitance         1 pin, 49.8 fF                               met
+clock slew at TT    1,043.6 ps, 189 pins                         **84.4 ps, 42 pins**
+port skew           43.3 ps                                      **61.7 ps on 1 of 728** at SS
+routing             2,596 markers, 239 shorts                    pass: no marker, no short, no open
+DRC                 92 markers in 8 rules                        pass
+LVS                 77 shorts                                    pass
+IR drop             VDD 2.22%, VSS 1.87%                         pass
+==================  ===========================================  ===========================================
+
+Also passed: lock, placement, size, design, structure, grid, crossings,
+bench, equiv, parasitics, coverage, corners, power, exceptions,
+constrained, sdc, macros, gatesim and mutants.
+
+The hold misses are scan links between miss-buffer entry flops on
+neighbouring clock leaves (worst ``u_missbuf.entry_addr[473]`` to
+``entry_addr[569]/SI``), which the tree's repair, with placement
+parasitics and 10 ps of margin, left at +4.5 ps. The clock slew misses lie
+on leaves that the split did not reach: the worst pin's leaf
+(``clkbuf_2_3_0_u_walker.g_slot[6].u_result_cg.gated_clk``, 12 sinks over
+70.7 um) was not split, and why was not found in this pass. The slew
+misses are the scan_out buffers, which the stitch left by the chain's last
+flop: after the reorder, five chains end in the east half, and their buffers
+drive up to 220 um to the test pins (fixed in ``flow/scan_reorder.tcl``
+after this pass, not yet rebuilt).
+
+Own checks
+----------
+
+``make signoff-own`` on ``base/6_final``, 10 of 10 passed: scan shift
+(24 chains, 8,842 flops) and its self-test, four-state reset and its
+self-test, floorplan (outline 2.000:1, utilization 53.9% without fill),
+cells (53,639 placed against 48,000 planned, +11.7%; SLVT 15.2%), routing
+layers, each with its self-test.

@@ -1,0 +1,91 @@
+Hand-off notes
+==============
+
+Larvikite-IOMMU is handed to chip integration as the flat hard block
+``iommu`` in two revisions with the same ports. This page says what is
+delivered, how it is rebuilt, and what is still open. The ports and their
+behaviour are in :doc:`interface`, and the clocks, resets, test modes, supply
+feed points and SRAM assumptions in :doc:`integration`.
+
+Revisions and views
+-------------------
+
+==========  ==============================================  ======================================
+Revision    Database                                        Views (``make views``)
+==========  ==============================================  ======================================
+iommu       ``build/flow/results/asap7/iommu/base/``        ``build/views/``
+            ``6_final.odb``
+iommu_eco   ``build/flow/results/asap7/iommu/eco/``         ``build/views/eco/``
+            ``6_final.odb``, made from the base's by
+            ``make flow-eco``
+==========  ==============================================  ======================================
+
+Each view folder holds the GDS (``iommu.gds``), the abstract
+(``iommu.lef``), the netlist with and without supplies (``iommu.v``,
+``iommu_pg.v``), the parasitics (``iommu.spef``), Liberty at the slow,
+typical and fast corners (``iommu_slow.lib``, ``iommu_typical.lib``,
+``iommu_fast.lib``, each written in a session with only its own corner
+loaded) and the constraints of each mode (``iommu_func.sdc``,
+``iommu_shift.sdc``). No view is committed; every one is rebuilt from the
+repository.
+
+Rebuilding
+----------
+
+From a clean checkout on a machine with the tools named in the README:
+
+================================  ===========================================================
+Command                           Result
+================================  ===========================================================
+``make flow-final``               the base revision to GDS, from synthesis (about 3 hours on
+                                  14 threads, most of it in the detailed router, 26 GB)
+``make flow-eco``                 the late change on the base's final database
+``make views``                    both revisions' views, building what is missing first
+``make signoff``                  the base to GDS, the whole sign-off run and the project's
+                                  own checks
+================================  ===========================================================
+
+Nothing else may run beside the detailed router or a whole sign-off run on a
+48 GB machine: each peaks at 26 to 27 GB.
+
+Interface summary
+-----------------
+
+==============  =================================================================
+Item            Value
+==============  =================================================================
+Clocks          ``core_clk`` 850 MHz, ``fabric_clk`` 800 MHz, asynchronous; both
+                100 MHz in shift
+Resets          ``core_rst_n`` and ``fabric_rst_n``, active low, asserted
+                asynchronously, released inside the block
+Modes           ``func`` (``scan_en`` 0, ``test_mode`` 0) and ``shift`` (both 1)
+Scan            24 chains, ``scan_in[23:0]`` to ``scan_out[23:0]``; chains 0 to 22
+                on ``core_clk``, chain 23 on ``fabric_clk``; each chain's data
+                inverts at every flop
+Port budgets    the part of the period that the chip may spend outside the
+                block: ``req_*`` 530 ps in and 470 ps out, ``egr_*`` 765 ps,
+                ``walk_*`` 560 ps, ``irq`` 590 ps, ``scan_*`` 200 ps, counted
+                from the registers' mean clock arrival (:doc:`interface`)
+==============  =================================================================
+
+What the chip must provide
+--------------------------
+
+- Whatever drives ``fabric_rst_n`` also resets the memory fabric's read
+  path that serves the walk master (:doc:`integration`, Resets).
+- The 24 supply bumps on the M9 straps at the places that
+  :doc:`integration` lists: the IR-drop figure holds only for them.
+- The fabric's AXI4 read timing within the ``walk_*`` budgets, and its
+  clock on ``fabric_clk``.
+- Compiled SRAMs that behave as the fakeram placeholders are assumed to
+  (:doc:`integration`, SRAM models). Every timing figure through a macro
+  rests on the placeholders' typical-only views and is an estimate.
+
+Figures and open items
+----------------------
+
+The figures of the last runs and every open item with its reason stand in
+the README's table and ``signoff/pending``. The base revision is not
+signed off. The late change has passed its function checks and, on the
+placed base database, sign-off's frozen and equiv checks
+(``runs/eco-trial.rst``); it has not been applied to the routed base.
