@@ -156,12 +156,33 @@ port skew           43.3 ps                                      **61.7 ps on 1 
 routing             2,596 markers, 239 shorts                    pass: no marker, no short, no open
 DRC                 92 markers in 8 rules                        pass
 LVS                 77 shorts                                    pass
-IR drop             VDD 2.22%, VSS 1.87%                         pass
+IR drop             VDD 2.22%, VSS 1.87%                         VDD 2.50%, VSS 2.28% (pass)
+rtl                 801 unnamed flops; 3 outputs, 6,564          outputs match; **128 registers**
+                    registers and 838 macro inputs               (``u_walker.pc_lru``) and **4 macro
+                    unmatched or differing                       inputs** (pointer-cache ``ce_in``,
+                                                                 ``we_in``) differ, 44 and 8 undecided
+power               65.84 mW                                     65.72 mW at TT
 ==================  ===========================================  ===========================================
+
+Verdict: ``SIGNOFF OPEN`` (24 checks passed; rtl, slack, clocks and
+electrical open, every failing item listed), 60 minutes on 11 jobs, figures
+recorded in ``runs/signoff.csv``. The rtl row of ``signoff/pending`` was
+written before the run as ``rtl:*`` for ``walk_araddr[2:0]``, which now
+matches; it was split into the two items that failed, with their figures,
+after the run.
 
 Also passed: lock, placement, size, design, structure, grid, crossings,
 bench, equiv, parasitics, coverage, corners, power, exceptions,
-constrained, sdc, macros, gatesim and mutants.
+constrained, sdc, macros, gatesim, mutants and goals (die area
+36,265 um2 within 36,200 to 36,300).
+
+With every flop named, the rtl check pairs all registers and
+``walk_araddr[2:0]`` matches. What differs now is the pointer cache's LRU
+bits ``u_walker.pc_lru[0:127]`` and the pointer-cache macros' ``ce_in`` and
+``we_in``; equiv (netlist against synthesis), gate-level simulation and the
+bench pass, so the difference lies between the RTL and its synthesis, in
+states that no run reached. Its cause was not found in this pass
+(``build/signoff/full/rtl/points.txt``).
 
 The hold misses are scan links between miss-buffer entry flops on
 neighbouring clock leaves (worst ``u_missbuf.entry_addr[473]`` to

@@ -16,30 +16,42 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 Figures come from the closure pass (`runs/closure-pass.rst`): the RTL frozen
 at `eb8e5d2`, the flow of commit `c1a16c4` with the router bound of
 `a48dfc5`, built from synthesis, the route converged with no marker, fill and
-GDS (`base/6_final`). Timing, slew and clock figures are from `signoff run
---only slack,electrical,clocks` on the routed database (run `route-partial`);
-a whole `signoff run signoff/iommu.toml` on `base/6_final` was started and
-has not ended at the time of this table. Bench, mutant and coverage figures
-are those of CI.
+GDS (`base/6_final`), and one whole `signoff run signoff/iommu.toml --record`
+on it in both modes at SS, TT and FF (`build/signoff/full`, 60 minutes,
+verdict **SIGNOFF OPEN**: 24 checks passed; rtl, slack, clocks and electrical
+open, every failing item listed in `signoff/pending`), recorded in
+`runs/signoff.csv`. The project's own checks ran on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1,176 ps, setup met with 5% OCV | +8.5 ps (func), +250.2 ps (shift) | route-partial: slack |
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +8.5 ps (func), +250.2 ps (shift) | closure-pass: slack |
 | Fabric clock at SS | 1,250 ps | +40.0 ps | report_timing, 6_final |
-| Hold at SS | met | +3.9 ps | route-partial: slack |
-| Hold at TT and FF | met | **-4.4 ps** (2 endpoints) and **-12.8 ps** (16), scan links of miss-buffer flops, both modes | route-partial: slack |
-| Clock pulse width | met | +490 ps | route-partial: slack |
-| Output budget | met | +54.6 ps at SS | route-partial: slack |
+| Hold at SS | met | +3.9 ps | closure-pass: slack |
+| Hold at TT and FF | met | **-4.4 ps** (2 endpoints) and **-12.8 ps** (16), scan links of miss-buffer flops, both modes | closure-pass: slack |
+| Clock pulse width | met | +490 ps | closure-pass: slack |
+| Output budget | met | +54.6 ps at SS | closure-pass: slack |
 | Ordering loop reserve | 60 ps at SS | **+36.0 ps** | report_timing, 6_final |
-| Slew and capacitance | Liberty's limits | **5 pins over at SS** (worst 0.418 ns, scan_out buffers); capacitance met | route-partial: electrical |
-| Clock slew | 60 ps at TT | **84.4 ps** on 42 of 8,886 clock pins | route-partial: clocks |
-| Port-register skew | 58.8 ps | **61.7 ps** on 1 of 728 at SS; 44.8 ps at TT | route-partial: clocks |
+| Slew and capacitance | Liberty's limits | **5 pins over at SS** (worst 0.418 ns, scan_out buffers); TT, FF and capacitance met | closure-pass: electrical |
+| Clock slew | 60 ps at TT | **84.4 ps** on 42 of 8,886 clock pins | closure-pass: clocks |
+| Port-register skew | 58.8 ps | **61.7 ps** on 1 of 728 at SS; 44.8 ps at TT | closure-pass: clocks |
 | Hit throughput | 1 translation per cycle | 1.000 | bench run `workload` |
 | Hit latency | at most 6 cycles | 5 | bench run `workload` |
-| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 52.1% at start | check-floorplan |
-| Routing | no open or short | router converged: 0 markers after 8 iterations | 5_2_route.log |
-| Mutants | 85% and 70% | 30 of 30 and 20 of 20 (both revisions) | CI |
-| Coverage | 90% lines and branches | 100% and 100% (both revisions) | CI |
+| Placed cells | about 48,000 | 53,639 (+11.7%) | check-cells |
+| SRAM macros | 12 | 12 | check-final-floorplan |
+| SLVT share | at most 25% | 15.2% | check-cells |
+| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 52.1% at start, 53.9% final | check-floorplan |
+| Signal layers | M1 to M7, grid on M8 and M9 | signals on M7 and below | check-routing |
+| Routing | no open or short | pass: router converged, no marker, short or open | closure-pass: routing |
+| LVS | clean | pass | closure-pass: lvs |
+| DRC | clean | pass | closure-pass: drc |
+| Static IR drop | within 3% per rail | VDD 2.50%, VSS 2.28% at the 24 bump pads | closure-pass: ir |
+| Power | no limit given | 65.72 mW at TT on the workload | closure-pass: power |
+| RTL match | netlist equals RTL | **open**: 128 registers (`u_walker.pc_lru`) and 4 pointer-cache macro inputs differ; outputs match | closure-pass: rtl |
+| Equivalence, gate-level simulation | pass | pass 6 of 6, 22 of 22 | closure-pass |
+| Scan | chains by domain, at most about 500 flops | 24 chains, 8,842 flops, shift passes on the final netlist | scan-shift |
+| Reset | control outputs known after reset | passes | fourstate |
+| Mutants | 85% and 70% | 30 of 30 and 20 of 20 (both revisions) | closure-pass, CI |
+| Coverage | 90% lines and branches | 100% and 100% (both revisions) | closure-pass, CI |
 
 The previous whole run, of the second pass, is in `runs/signoff-second.rst`.
 
@@ -51,18 +63,21 @@ justified (`runs/closure-pass.rst`): the outline fixed by its coordinates,
 register names kept through synthesis, M5 straps every 10.8 um, a fan-out
 bound, scan chains ordered by place with long hops buffered, clock leaves
 split by place, and the detailed router run to convergence. Setup is met at
-every corner in both modes; the route has no marker.
+every corner in both modes; routing, DRC, LVS and IR drop pass.
 
-Open: hold at TT and FF on 2 and 16 scan links in the miss buffer (-4.4 and
--12.8 ps); clock slew of 84.4 ps on 42 pins; one port register 2.9 ps over
-its skew limit; five scan_out buffers over the slew limit at SS; the
-ordering-loop reserve (+36.0 ps against 60 ps); the `rtl` check's
-`walk_araddr[2:0]`, whose register bits synthesis replaces by constants.
-The closure ECO (`eco/closure.tcl`) mended the hold misses on the database
-but its detailed route rerouted the whole block from the global guides and
-was stopped, so its result is not the final database. `flow/scan_reorder.tcl`
-at the head moves the scan_out buffers to their ports; that fix has not yet
-been through a rebuild.
+Open, each in `signoff/pending`: hold at TT and FF on 2 and 16 scan links
+in the miss buffer (-4.4 and -12.8 ps); clock slew of 84.4 ps on 42 pins;
+one port register 2.9 ps over its skew limit; five scan_out buffers over the
+slew limit at SS; the `rtl` check's 128 `u_walker.pc_lru` registers and the
+pointer cache's enables, whose cause is not yet found (equiv, gate-level
+simulation and the bench pass); and the ordering-loop reserve (+36.0 ps
+against 60 ps). The closure ECO (`eco/closure.tcl`) mended the hold misses
+on the database, but its detailed route rerouted the whole block from the
+global guides and was stopped, so the final database is the flow's own. Two
+fixes at the head have not yet been through a rebuild:
+`flow/scan_reorder.tcl` moves the scan_out buffers to their ports, and
+`flow/clock_leaf_split.tcl` moves every leaf buffer to the centre of its
+sinks (the worst clock-slew leaf's buffer stood 50 um from them).
 
 The late change (`iommu_eco`): specification, Murphi model, RTL under the
 define `IOMMU_STRICT_READS`, reference model, the `strict` bench run, its
