@@ -5,4 +5,6 @@ export TMPDIR := /tmp
 
 .DEFAULT_GOAL := ci
 
-include $(sort $(wildcard mk/*.mk))
+# flow.mk first: the others name its variables in their targets
+include mk/flow.mk
+include $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 source $::env(PROJECT_DIR)/eco/route_changed.tcl
 
-foreach var {ECO_PATCH ECO_REPORT ECO_ROUTE ECO_DRT_ITERATIONS} {
+foreach var {ECO_PATCH ECO_REPORT ECO_ROUTE ECO_DRT_ITERATIONS ECO_PORT_BUFFER ECO_SETUP_MARGIN} {
   if {![info exists ::env($var)]} {
     utl::error FLW 970 "eco: $var is not set."
   }
@@ -338,6 +338,62 @@ foreach entry $new_registers {
     [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
+# Long output nets
+# An output port whose driver sits far away sees the slew of the whole
+# wire: sign-off found scan_out[21] at 0.3226 ns against 0.32 ns at SS, its
+# port buffer 267 um from the port. Each output net whose driver lies more
+# than ECO_PORT_REPEAT um (Manhattan) from its port gets one buffer at the
+# midpoint, which halves the wire that each stage drives.
+if {$route && [info exists ::env(ECO_PORT_REPEAT)] && $::env(ECO_PORT_REPEAT) > 0} {
+  set limit [expr {$::env(ECO_PORT_REPEAT) * $dbu}]
+  set repeaters 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set port_box [$bterm getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set driver_box [[$driver getInst] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set distance [expr {abs($driver_x - $port_x) + abs($driver_y - $port_y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set name eco_port_repeater_$repeaters
+    # insert_buffer appends a number to the names that it is given
+    set created [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -location [list [expr {($driver_x + $port_x) / 2.0 / $dbu}] [expr {($driver_y + $port_y) / 2.0 / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set inst [$block findInst [get_full_name $created]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 980 "eco: no repeater on [$net getName]."
+    }
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      eco_touch [$iterm getNet]
+    }
+    eco_note [format "port %s: driver %.1f um away, repeater %s at the midpoint" [$bterm getName] \
+      [expr {$distance / double($dbu)}] [$inst getName]]
+    incr repeaters
+  }
+  eco_note "ports: $repeaters repeaters on output nets longer than $::env(ECO_PORT_REPEAT) um"
+}
+
 # Sizing of the new cells
 # The ECO netlist's sizes come from synthesis without wires, and the change
 # sits in the ordering loop. Every start cell is dont_touch, so repair can
@@ -352,8 +408,16 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
     }
   }
   estimate_parasitics -placement
+  # On a routed start the start nets take the extracted parasitics of the
+  # start database's final report (ECO_SPEF); new nets keep the estimate.
+  if {$route && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    eco_note "sizing: start nets timed with $::env(ECO_SPEF)"
+  }
   with_output_to_variable before_sizing { report_worst_slack -max -digits 1 }
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
   with_output_to_variable after_sizing { report_worst_slack -max -digits 1 }
   set resized 0
   foreach inst $new_cells {
@@ -387,7 +451,7 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
     foreach inst [$block getInsts] {
       set flavour([$inst getName]) [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin 10 -sequence vt_swap -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -repair_tns 100
     with_output_to_variable after_swaps { report_worst_slack -max -digits 1 }
     set swapped 0
     foreach inst [$block getInsts] {
@@ -408,6 +472,24 @@ if {!$route} {
   close $report
   write_db $out/3_place.odb
   write_sdc -no_timestamp $out/3_place.sdc
+  exit
+}
+
+# ECO_EDIT_ONLY: stop before the route with the edited database, to judge
+# placement and timing of the edits first
+if {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)} {
+  with_output_to_variable text {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -max -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  foreach line [split [string trim $text] "\n"] {
+    eco_note "edited: $line"
+  }
+  eco_note "nets touched: [array size touched]; not routed (ECO_EDIT_ONLY)"
+  close $report
+  write_db $out/5_eco_edit.odb
   exit
 }
 

@@ -62,6 +62,14 @@ ECO_VARIANT = eco
 ECO_DRT_ITERATIONS ?= 10
 ECO_PLACE ?= centroid
 ECO_SIZE ?= 1
+# output nets longer than this (um) get a midpoint repeater; 0 turns it off
+ECO_PORT_REPEAT ?= 150
+ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
+# 1 stops before the route with 5_eco_edit.odb
+ECO_EDIT_ONLY ?= 0
+# setup margin (ps) of the new cells' sizing and the start cells' threshold
+# swaps: the flow's timing read the base 20 ps better than sign-off's OCV
+ECO_SETUP_MARGIN ?= 30
 ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Placed database of the timing trial and its variant
@@ -91,6 +99,8 @@ define eco_apply
 	ECO_PATCH=$(FLOW_WORK)/results/asap7/iommu/$(1)/eco_patch.tcl \
 	ECO_REPORT=$(FLOW_WORK)/results/asap7/iommu/$(1)/eco.txt \
 	ECO_ROUTE=$(3) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_PLACE=$(ECO_PLACE) ECO_SIZE=$(ECO_SIZE) \
+	ECO_PORT_REPEAT=$(ECO_PORT_REPEAT) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_EDIT_ONLY=$(ECO_EDIT_ONLY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SPEF=$(wildcard $(basename $(2)).spef) \
 	  $(call ORFS_AT,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/eco/strict_reads.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cat $(FLOW_WORK)/results/asap7/iommu/$(1)/eco.txt
 endef
