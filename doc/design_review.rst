@@ -151,8 +151,13 @@ Findings
        60 ps kept for it; +34.1 ps at SS on the base revision's final
        database after the closure ECO (``runs/closure-eco.rst``), below it,
        on the same path. The ``iommu_eco`` stage may therefore swap start
-       cells on the slowed paths to a faster threshold flavour; it has not
-       yet run on the routed base
+       cells on the slowed paths to a faster threshold flavour. A trial of
+       such swaps on the base's final database (49 cells changed flavour,
+       no wire changed) reached +64.7 ps in the loop at SS with FF hold
+       unchanged at +2.1 ps (``runs/loop-vt-trial.rst``); it was not written
+       into the base revision, which would need a new whole sign-off run
+       and the late change applied again, so the base revision keeps
+       +34.1 ps and S5 stays open for it
 
 Strictly ordered reads
 ----------------------

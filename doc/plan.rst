@@ -684,6 +684,43 @@ OR3, an AND3, an AO21 and an inverter). Each new flop also needs the hold
 multiplexer of its stage register, since the kit has no flop with an enable,
 which brings the patch to about 14 cells and two flops.
 
+ECO targets
+~~~~~~~~~~~
+
+The change is applied to the base revision's final database by
+``eco/strict_reads.tcl`` (``make flow-eco``). Against that start database
+the ECO database keeps these targets:
+
+==============================  ==============================================
+Item                            Target
+==============================  ==============================================
+cells added, moved or swapped   at most 1% of the start's cells (fill cells
+                                not counted)
+macros                          place and orientation unchanged
+unchanged cells                 place, orientation and master unchanged; a
+                                start cell may change only its threshold
+                                flavour (same footprint and pins), and then
+                                counts toward the 1%
+clock tree                      every clock cell and net of the start stays,
+                                with its driver and sinks; only the change's
+                                new flops join existing leaves
+ports, pins, pin order, outline unchanged
+scan                            every chain still shifts, with the new flops
+                                in it
+==============================  ==============================================
+
+``make eco-targets`` measures the first four rows (``scripts/eco_targets.py``
+on snapshots of both databases) and runs the scan shift simulation on the ECO
+netlist. ``make eco-targets-selftest`` moves an unchanged cell, moves a flop
+to another clock leaf and resizes an unchanged inverter on a copy of the ECO
+database, and the check must report all three. Sign-off's ``frozen`` check
+holds ports, pins, pin order, outline, placement and clock tree against the
+same start (``signoff/iommu_eco.toml``).
+
+The stage also gives each output net whose driver lies more than 150 um from
+its port a repeater at the midpoint, since the base revision's scan_out[21]
+misses the 0.32 ns slew limit at SS by 2.6 ps over a 267 um wire.
+
 Verification
 ~~~~~~~~~~~~
 

@@ -170,4 +170,5 @@ eco-targets-selftest:
 	cat $(ECO_CHECKS)/faulty.txt
 	grep -q "^FAIL cell .* moved from" $(ECO_CHECKS)/faulty.txt
 	grep -q "^FAIL clock sink .* left" $(ECO_CHECKS)/faulty.txt
-	@echo "eco-targets-selftest: the moved cell and the moved clock sink were caught"
+	grep -q "^FAIL cell .* changed from INVx2" $(ECO_CHECKS)/faulty.txt
+	@echo "eco-targets-selftest: the moved cell, the moved clock sink and the resized cell were caught"

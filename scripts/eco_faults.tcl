@@ -1,5 +1,6 @@
 # Faulty copy of an ECO database for the target check's self-test: one
-# unchanged cell moved by two sites, and one flop moved to another clock leaf
+# unchanged cell moved by two sites, one flop moved to another clock leaf, and
+# one unchanged inverter given a larger size of the same flavour
 
 read_db $::env(FAULT_DB_IN)
 set block [ord::get_db_block]
@@ -24,9 +25,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set resized ""
+foreach inst [$block getInsts] {
+  if {[regexp {^INVx2_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] \
+      && ![string match eco_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_$flavour]
+    set resized [$inst getName]
+    break
+  }
+}
+if {$moved eq "" || $resized eq "" || [llength $leaves] < 2} {
+  puts "eco_faults: a fault could not be made (moved '$moved', resized '$resized')"
+  exit 1
+}
 lassign [lindex $leaves 0] flop
 set other_leaf [lindex $leaves 1 1]
 [$flop findITerm CLK] disconnect
 [$flop findITerm CLK] connect $other_leaf
-puts "eco_faults: moved $moved; [$flop getName] now on [$other_leaf getName]"
+puts "eco_faults: moved $moved; resized $resized; [$flop getName] now on [$other_leaf getName]"
 write_db $::env(FAULT_DB_OUT)

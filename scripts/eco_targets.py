@@ -1,9 +1,14 @@
 #!/usr/bin/env python3
 """ECO targets: cells added or moved, macros, unchanged places and the clock tree."""
 
+import re
 import argparse
 import sys
 
+
+def flavourless(master):
+    """The master's name without its threshold flavour (ASAP7: _ASAP7_75t_L, _R, _SL)."""
+    return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", master)
 
 def read_snapshot(path):
     cells = {}
@@ -42,15 +47,23 @@ def main():
     added = sorted(n for n, c in final.items() if c[5] != "fill" and n not in start)
     removed = sorted(n for n in counted if n not in final)
     moved = sorted(n for n in counted if n in final and start[n][1:4] != final[n][1:4])
-    resized = sorted(n for n in counted if n in final and start[n][0] != final[n][0])
+    changed = sorted(n for n in counted if n in final and start[n][0] != final[n][0])
+    # A threshold swap keeps the footprint: the master differs only in the
+    # flavour suffix (_L, _R, _SL). It counts as a changed cell; any other
+    # change of master is a finding.
+    swapped = [n for n in changed if flavourless(start[n][0]) == flavourless(final[n][0])]
+    resized = [n for n in changed if n not in swapped]
+    touched = len(added) + len(moved) + len(swapped)
     limit = arguments.limit / 100 * len(counted)
-    share = 100 * (len(added) + len(moved)) / len(counted)
+    share = 100 * touched / len(counted)
     print(f"start cells {len(counted)}, added {len(added)}, moved {len(moved)}, "
-          f"removed {len(removed)}, resized {len(resized)}")
-    print(f"added or moved: {len(added) + len(moved)} ({share:.2f}% of the start's, limit {arguments.limit}%)")
-    if len(added) + len(moved) > limit:
-        failures.append(f"{len(added) + len(moved)} cells added or moved, over {arguments.limit}% "
+          f"threshold swaps {len(swapped)}, removed {len(removed)}, resized {len(resized)}")
+    print(f"added, moved or swapped: {touched} ({share:.2f}% of the start's, limit {arguments.limit}%)")
+    if touched > limit:
+        failures.append(f"{touched} cells added, moved or swapped, over {arguments.limit}% "
                         f"of {len(counted)} ({limit:.0f})")
+    for name in swapped:
+        print(f"threshold swap {name}: {start[name][0]} to {final[name][0]}")
 
     for name in moved:
         kind = "macro" if start[name][5] == "macro" else "cell"

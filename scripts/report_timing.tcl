@@ -6,6 +6,11 @@
 #                estimate. With it the tree counts as built: clocks are
 #                propagated and port budgets count from the registers' mean
 #                arrival, as in sign-off.
+# REPORT_VT_SWAP setup margin in ps: before the report, cells on paths with
+#                less slack change threshold flavour (repair_timing -sequence
+#                vt_swap), which keeps footprints and wires. A trial: the
+#                database is written only to REPORT_WRITE_DB, if given, so
+#                that the other corner can be timed on it.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -72,6 +77,41 @@ proc summarize {group min_max} {
     return [format "%-16s %-4s %10s" $group $min_max "no paths"]
   }
   return [format "%-16s %-4s WNS %9.1f ps  TNS %11.1f ps  %6d failing" $group $min_max $worst $total $failing]
+}
+
+if {[info exists ::env(REPORT_VT_SWAP)]} {
+  # The resizer needs wire values even where it only swaps; the SPEF stays
+  # the parasitics of every net
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+  # A swap marks its nets dirty in the global router, which crashes
+  # (signal 11 in GlobalRouter::addDirtyNet) unless it holds the routes
+  global_route -start_incremental
+  array set flavour {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set flavour([$inst getName]) [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $::env(REPORT_VT_SWAP) -sequence vt_swap -repair_tns 100
+  set swapped 0
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$flavour([$inst getName]) ne $master} {
+      incr swapped
+    }
+    if {[string match *_ASAP7_75t_* $master]} {
+      incr cells
+      if {[string match *_SL $master]} {
+        incr slvt
+      }
+    }
+  }
+  puts [format "Threshold swaps at %s ps margin: %d cells; SLVT %.1f%% of %d cells" \
+    $::env(REPORT_VT_SWAP) $swapped [expr {100.0 * $slvt / $cells}] $cells]
+  if {[info exists ::env(REPORT_WRITE_DB)]} {
+    write_db $::env(REPORT_WRITE_DB)
+  }
 }
 
 puts "\nSetup and hold by clock"

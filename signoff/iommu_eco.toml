@@ -17,10 +17,10 @@ gds = "build/flow/results/asap7/iommu/$eco.gds"
 
 # Frozen against the start. The two flops of the change join existing clock
 # leaves, and the gates that the patch leaves without a load are removed.
-# The removed gates are named by the start database: these are the patch's
-# own list (eco_patch.txt of the variant) for the base's placed database,
-# and the list is renewed from that file once make flow-eco has run on the
-# base's final database.
+# The removed gates are named by the start database: this is the patch's own
+# list (eco_patch.txt of the variant eco) from make flow-eco on the base's
+# final database, closure/6_final, the same 33 names as the trial's on the
+# placed database.
 [frozen]
 start = "build/flow/results/asap7/iommu/$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
