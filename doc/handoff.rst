@@ -93,7 +93,12 @@ the README's table and ``signoff/pending``. The base revision is
 scan_out buffer is 2.6 ps over the slew limit at SS, the rtl check pairs the
 pointer cache's LRU flops in mirrored order, and the ordering loop keeps
 +34.1 ps of the 60 ps reserved for the late change. Its views were written
-from that database. The late change has passed its function checks and, on
-the placed base database, sign-off's frozen and equiv checks
-(``runs/eco-trial.rst``); it has not been applied to the routed base
-revision, so ``build/views/eco`` is not yet built.
+from that database. The late change ran as ``make flow-eco`` on that database at commit
+``5727295`` (``runs/eco-route.rst``), and ``build/views/eco`` was written
+from ``eco/6_final``. That revision is not signed off either: its whole run
+ended SIGNOFF FAIL with setup at SS 164.5 ps short on 516 endpoints through
+the new ORD term, the same rtl pairing as the base, and four checks whose
+settings the ECO configuration lacked (now shared in
+``signoff/iommu.common.toml``). Its frozen, equiv, gatesim, electrical,
+clocks, routing, DRC and LVS checks passed, and its own targets pass (0.17%
+of cells added or swapped). Neither revision has had a ``--release`` run.

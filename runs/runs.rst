@@ -49,6 +49,10 @@ closure-eco         5_route      12       not reached         not reached  not r
 (stopped)           repair 1                                                                              kept
 closure-eco         6_final      12       -11.8 / -18.3 ps    +44.4 ps     +13.1 ps      0         0      whole reroute, 5
                                           (extracted)                                                     iterations
+eco-route           6_final      12       -164.5 ps (sign-off  not read     +14.0 ps      0         0      iommu_eco, 53,908
+(iommu_eco)                               SS, 516 endpoints)               (sign-off)                     placed cells
+loop-vt-trial       6_final,     12       +60.7 / 0 ps        +65.5 ps     +13.1 ps      n/a       n/a    49 threshold swaps,
+(not written)       swaps                 (extracted)                                                     no wire changed
 ==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -57,11 +61,13 @@ propagated clocks from the tree on. The DRC column is the detailed router's
 own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
 ``mutants-first.rst``, ``scan-stitch.rst``, ``cts-first.rst``,
 ``full-first.rst``, ``signoff-first.rst``, ``signoff-second.rst``,
-``route-channel.rst``, ``closure-pass.rst`` and ``closure-eco.rst``. The ``6_final`` row is timed
+``route-channel.rst``, ``closure-pass.rst``, ``closure-eco.rst``,
+``loop-vt-trial.rst`` and ``eco-route.rst`` (its row is sign-off's figure). The ``6_final`` row is timed
 with the flow's extraction (OpenRCX), not placement parasitics; its hold
 figure is at SS (FF: -256.1 ps). The ``signoff-second`` row is timed the
 same way (FF hold: -334.4 ps), and so are ``route-channel`` (FF hold:
 -13.0 ps) the ``closure-pass`` 6_final row (FF hold: -12.8 ps) and the
-``closure-eco`` 6_final row (FF hold: +2.1 ps). The ``gap trial`` row is timed with
+``closure-eco`` 6_final row (FF hold: +2.1 ps) and the ``loop-vt-trial``
+row, which reuses that SPEF (FF hold: +2.1 ps). The ``gap trial`` row is timed with
 global-route parasitics (``estimate_parasitics -global_routing``) on the
 tree database of a trial floorplan; it is not routed.

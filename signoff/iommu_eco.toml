@@ -1,4 +1,4 @@
-include = "signoff/iommu.limits.toml"
+include = ["signoff/iommu.limits.toml", "signoff/iommu.common.toml"]
 design = "designs/iommu_eco.json"
 patience = 4
 
@@ -31,23 +31,3 @@ except = ["u_tlb.cmp_strict*", "u_tlb.sel_strict*",
           "_88124_", "_88123_", "_88702_", "_88701_", "_88700_", "_82198_", "_49222_",
           "_49221_", "_49219_", "_49218_", "_49201_", "_49184_"]
 reason = "u_tlb.cmp_strict and u_tlb.sel_strict are the change's two flops, each on the clock leaf of its nearest scan flop; the other names are gates of the start that the patch left without a load (doc/plan.rst, Strictly ordered reads)"
-
-# Macros, with the project's own models
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/macros/fakeram7_128x64.sv"]
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"

@@ -81,12 +81,24 @@ The late change (`iommu_eco`): specification, Murphi model, RTL under the
 define `IOMMU_STRICT_READS`, reference model, the `strict` bench run, its
 design file and sign-off configuration, and the ECO stage (`make flow-eco`)
 are in. Without the define the flow's synthesis gives the base netlist
-line for line. On the placed base database the change passes sign-off's
-frozen and equiv checks and costs the ordering loop 78.1 ps
-(`runs/eco-trial.rst`), more than the +34.1 ps that the routed base
-keeps. It has not yet been applied to the routed base revision, so there
-are no routed `iommu_eco`, no whole run of it and no release yet. The base
-revision's views (`make view-files`) were written from `closure/6_final`.
+line for line. The stage ran on `closure/6_final` at commit `5727295`
+(`runs/eco-route.rst`): 88 patch cells, 33 gates removed, 11 scan_out
+repeaters, 3 threshold swaps, routed again to no marker; its own targets
+pass (0.17% of cells added or swapped, no start cell moved, clock tree
+kept, all 24 chains shift), and the views of both revisions were written.
+Its whole `signoff run signoff/iommu_eco.toml --record` ended **SIGNOFF
+FAIL**: setup at SS misses by 164.5 ps on 516 endpoints through the new
+term (the stage's own timing called it +34.1 ps), the rtl check has the
+base's pc_lru pairing, and four checks failed because that configuration
+lacked the base's modes, crossings, allowed ports and budgets. Those now
+come from `signoff/iommu.common.toml`; a rerun of `structure`, `crossings`,
+`constrained` and `sdc` on the same database is recorded in
+`runs/eco-route.rst`. Electrical passes there: the repeaters mend the slew
+miss that the base revision keeps. A trial of 49 threshold swaps on the
+base's final database brought the ordering loop to +64.7 ps
+(`runs/loop-vt-trial.rst`) but was not written into the base revision.
+No `--release` run and no `make signoff` from a clean clone were made, so
+there is no release 1.0.
 
 The RTL is frozen at commit `eb8e5d2`. Synthesized with the closure pass's
 settings it gives 49,977 cells. After freeze, an RTL change needs a reason
