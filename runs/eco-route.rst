@@ -86,9 +86,10 @@ slack, sdc and constrained.
 What was not run
 ----------------
 
-The ECO was not run again with a fix for the setup miss, and after the
-configuration was split only ``--only structure,crossings,constrained,sdc``
-was started on the same database (``build/signoff/eco-config``); the shift
-mode's timing and IR with the bump feed points have not run on
-``eco/6_final``. No ``--release`` run was made on either revision, and
+After the configuration was split, ``signoff run signoff/iommu_eco.toml
+--only structure,crossings,constrained,sdc -j 8 --out build/signoff/eco-config``
+on the same database (12 minutes) passed all four: structure 7 of 7,
+crossings 7 of 7, constrained 19 of 19 and sdc 23 of 23. The ECO was not run again
+with a fix for the setup miss. The shift mode's slack and electrical checks,
+and IR with the bump feed points, have not run on ``eco/6_final``. No ``--release`` run was made on either revision, and
 ``make signoff`` was not run from a clean clone.

@@ -91,9 +91,9 @@ FAIL**: setup at SS misses by 164.5 ps on 516 endpoints through the new
 term (the stage's own timing called it +34.1 ps), the rtl check has the
 base's pc_lru pairing, and four checks failed because that configuration
 lacked the base's modes, crossings, allowed ports and budgets. Those now
-come from `signoff/iommu.common.toml`; a rerun of `structure`, `crossings`,
-`constrained` and `sdc` on the same database is recorded in
-`runs/eco-route.rst`. Electrical passes there: the repeaters mend the slew
+come from `signoff/iommu.common.toml`, and a rerun of `structure`,
+`crossings`, `constrained` and `sdc` on the same database passed all four
+(`runs/eco-route.rst`). Electrical passes there: the repeaters mend the slew
 miss that the base revision keeps. A trial of 49 threshold swaps on the
 base's final database brought the ordering loop to +64.7 ps
 (`runs/loop-vt-trial.rst`) but was not written into the base revision.
