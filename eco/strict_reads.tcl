@@ -407,15 +407,34 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
       $inst setDoNotTouch 1
     }
   }
-  estimate_parasitics -placement
-  # On a routed start the start nets take the extracted parasitics of the
-  # start database's final report (ECO_SPEF); new nets keep the estimate.
-  if {$route && [info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(ECO_SPEF)
+  # On a routed start the nets that the patch left as they were take the
+  # extracted parasitics of the start database's final report (ECO_SPEF),
+  # and every net whose pins changed takes the placement estimate. A net
+  # missing from a SPEF read over nothing counts as a bare pin load, and a
+  # touched net kept in it keeps the start's wire without the new pins: the
+  # first ECO route was timed so, 185 ps better than sign-off found it. The
+  # touched nets are therefore left out of a copy of the SPEF
+  # (scripts/spef_drop_nets.py), which is read over the estimate.
+  proc eco_parasitics {} {
+    global route touched out
+    estimate_parasitics -placement
+    if {!$route || ![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""} {
+      return "placement estimate"
     }
-    eco_note "sizing: start nets timed with $::env(ECO_SPEF)"
+    set listing [open $out/eco_touched_nets.txt w]
+    foreach {id net} [array get touched] {
+      puts $listing [$net getName]
+    }
+    close $listing
+    exec python3 $::env(PROJECT_DIR)/scripts/spef_drop_nets.py $::env(ECO_SPEF) \
+      $out/eco_touched_nets.txt $out/eco_start_untouched.spef >@ stdout
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/eco_start_untouched.spef
+    }
+    return "[array size touched] touched nets estimated, the rest from $::env(ECO_SPEF)"
   }
+  set source_text [eco_parasitics]
+  eco_note "sizing: parasitics: $source_text"
   with_output_to_variable before_sizing { report_worst_slack -max -digits 1 }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
   with_output_to_variable after_sizing { report_worst_slack -max -digits 1 }
@@ -462,6 +481,16 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
       }
     }
     eco_note "threshold swaps: $swapped start cells; worst setup slack [string trim $after_swaps] after"
+  }
+  # The resizer re-estimates the nets that it changes; the edits are timed
+  # once more from fresh parasitics of the same kind, for the report.
+  eco_parasitics
+  with_output_to_variable retimed {
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+  }
+  foreach line [split [string trim $retimed] "\n"] {
+    eco_note "retimed: $line"
   }
 }
 

@@ -69,7 +69,7 @@ ECO_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 ECO_EDIT_ONLY ?= 0
 # setup margin (ps) of the new cells' sizing and the start cells' threshold
 # swaps: the flow's timing read the base 20 ps better than sign-off's OCV
-ECO_SETUP_MARGIN ?= 30
+ECO_SETUP_MARGIN ?= 40
 ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Placed database of the timing trial and its variant

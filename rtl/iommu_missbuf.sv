@@ -198,14 +198,23 @@ module iommu_missbuf
 `ifdef IOMMU_STRICT_READS
   // A read of a strict stream is stored like an ordered write while an older
   // write of its stream is in the buffer, whatever its outcome.
+  // The term is kept as a net of its own, beside the ordered-write rule, so
+  // that the ECO netlist has it and the patch can join it to the start
+  // netlist's wait term with one gate (runs/eco-keep-trial.rst). Without the
+  // net, synthesis merged both rules and the patch rebuilt the whole wait
+  // term behind the start netlist's older-set reduction.
   logic [N-1:0] write_v;
-  logic         strict_rule;
+  logic         strict_read;
+  logic [N-1:0] strict_write_v;
+  (* keep = "true" *) logic strict_rule;
 
   for (genvar j = 0; j < N; j++) begin : g_write_v
     assign write_v[j] = entry_write[j];
   end
 
-  assign strict_rule = sel_op.xlate && sel_strict && !sel_op.write && (|(older_set & write_v));
+  assign strict_read = sel_op.xlate && sel_strict && !sel_op.write;
+  assign strict_write_v = write_v & {N{strict_read}};
+  assign strict_rule = |(older_set & strict_write_v);
   assign wait_rule = (sel_op.xlate && sel_op.ordered && sel_op.write && (|older_set)) || strict_rule;
 `else
   assign wait_rule = sel_op.xlate && sel_op.ordered && sel_op.write && (|older_set);
