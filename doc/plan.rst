@@ -656,7 +656,11 @@ and AND-ed with the mark and the op's read bit. In the flattened netlist the
 flops are named ``u_tlb.cmp_strict`` and ``sel_strict``. The term stands
 beside the reduction of ``O`` that rule 1 already makes, so the loop gains
 about one gate level, which the 60 ps kept for the change in the timing
-budget covers.
+budget covers. The term is a kept net of its own, ``strict_rule``
+(``(* keep *)``), so that the ECO netlist holds it apart from rule 1 and the
+patch can OR it into the start netlist's wait term with one gate; without
+it, synthesis merged both rules and the patch rebuilt the whole wait term
+behind the start's reduction of ``O`` (``runs/eco-keep-trial.rst``).
 
 ``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and the
 working RTL without the define with one Yosys script (``read_slang``,
@@ -717,9 +721,17 @@ database, and the check must report all three. Sign-off's ``frozen`` check
 holds ports, pins, pin order, outline, placement and clock tree against the
 same start (``signoff/iommu_eco.toml``).
 
-The stage also gives each output net whose driver lies more than 150 um from
-its port a repeater at the midpoint, since the base revision's scan_out[21]
-misses the 0.32 ns slew limit at SS by 2.6 ps over a 267 um wire.
+The closure stage of the base revision gives each output net whose driver
+lies more than 150 um from its port a repeater at the midpoint
+(``eco/port_repeaters.tcl``), since scan_out[21] missed the 0.32 ns slew
+limit at SS by 2.6 ps over a 267 um wire. The ECO stage runs the same step,
+which finds nothing more to do on the base's final database.
+
+The stage times its edits with the start database's extracted parasitics
+for every net that the patch left as it was, and with the placement
+estimate for every net whose pins changed (``scripts/spef_drop_nets.py``
+leaves those out of a copy of the SPEF). New cells are sized, and start
+cells may change threshold flavour, to a setup margin of 40 ps at SS.
 
 Verification
 ~~~~~~~~~~~~

@@ -5,7 +5,9 @@ load_design 5_route.odb 5_route.sdc
 source $::env(PROJECT_DIR)/eco/route_changed.tcl
 
 foreach var {CLOSURE_RESULTS CLOSURE_REPORT CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN
-             CLOSURE_DRT_ITERATIONS CLOSURE_LEAF_OFFSET CLOSURE_LATE_REGISTERS CLOSURE_SPEF} {
+             CLOSURE_DRT_ITERATIONS CLOSURE_LEAF_OFFSET CLOSURE_LATE_REGISTERS CLOSURE_SPEF
+             CLOSURE_PORT_REPEAT CLOSURE_PORT_BUFFER CLOSURE_VT_MARGIN CLOSURE_VT_HOLD_MARGIN
+             CLOSURE_HOLD_REGISTERS} {
   if {![info exists ::env($var)]} {
     utl::error FLW 960 "closure: $var is not set."
   }
@@ -195,6 +197,15 @@ foreach register $::env(CLOSURE_LATE_REGISTERS) {
 }
 note "clock: $swapped buffers above late port registers swapped to SLVT"
 
+# Long output nets: a repeater at the midpoint of each output net whose
+# driver lies more than CLOSURE_PORT_REPEAT um from its port
+# (eco/port_repeaters.tcl). The whole run of runs/closure-eco.rst found
+# scan_out_buffer_21 at 0.3226 ns of slew against 0.32 ns, 267 um from its
+# port; repair_design with a 10% margin on the flow's parasitics did not
+# mend it.
+source $::env(PROJECT_DIR)/eco/port_repeaters.tcl
+port_repeaters $::env(CLOSURE_PORT_REPEAT) $::env(CLOSURE_PORT_BUFFER) port_repeater note
+
 # Slew and capacitance, then setup by sizing and hold by delay buffers.
 # Rebuffering, gate cloning and buffer removal are left out: rebuffering
 # builds its trees from the incremental global routes, and on a routed
@@ -204,6 +215,90 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN) \
   -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+# Threshold swaps for the ordering-loop reserve
+# Review finding S5 keeps 60 ps of setup slack at SS through the ORD
+# decision in the base revision. Cells on every path with less than
+# CLOSURE_VT_MARGIN ps of slack change threshold flavour (repair_timing
+# -sequence vt_swap), footprint and place kept; cells on short paths keep
+# theirs (eco/vt_guard.tcl). The swaps come before the route: a stage that
+# swapped after it left 196 nets open in sign-off's LVS, since a cell's
+# pins are not drawn alike in every flavour (OA222x2 RVT and SLVT, for one).
+group_path -name ordering_loop -to [get_cells u_missbuf.*]
+proc loop_slack {} {
+  with_output_to_variable text {
+    report_checks -path_group ordering_loop -path_delay max -format end -digits 1
+  }
+  if {![regexp {([-\d.]+)\s+\((MET|VIOLATED)\)} $text -> loop]} {
+    utl::error FLW 966 "closure: no ordering_loop path was reported."
+  }
+  return $loop
+}
+note "threshold swaps: ordering_loop setup slack [loop_slack] before"
+source $::env(PROJECT_DIR)/eco/vt_guard.tcl
+set held [hold_guard $::env(CLOSURE_VT_HOLD_MARGIN)]
+array set flavour {}
+foreach inst [$block getInsts] {
+  set flavour([$inst getName]) [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $::env(CLOSURE_VT_MARGIN) -sequence vt_swap -repair_tns 100
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists flavour($name)] && $flavour($name) ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
+}
+note "threshold swaps: $swapped cells at a $::env(CLOSURE_VT_MARGIN) ps margin, [llength $held] cells with less than $::env(CLOSURE_VT_HOLD_MARGIN) ps of hold slack kept as they were; ordering_loop [loop_slack] after"
+
+# Early launches into SRAM pins
+# Sign-off times the SRAMs with their typical view at every corner, with
+# 50 ps of hold, where the flow's fast corner read the same paths with
+# slack to spare. On a trial of this stage sign-off found hold at FF
+# -14.5 ps from u_intake.g_skid[1].word[1] to u_window.u_desc_hi.u_macro's
+# wd_in[1], whose data cells are already RVT, the slowest flavour. Each
+# register of CLOSURE_HOLD_REGISTERS and its clock path up to and including
+# its clock gate change to RVT, the same footprint, which launches it later
+# (trial: -14.5 to +1.5 ps, setup unchanged, clocks passing).
+proc to_rvt {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_(L|SL)$} $master _R slower]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $slower
+  note "hold: [$inst getName] $master to $slower"
+  return 1
+}
+set slowed 0
+foreach register $::env(CLOSURE_HOLD_REGISTERS) {
+  set inst [find_register $register]
+  incr slowed [to_rvt $inst]
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    incr slowed [to_rvt $driver]
+    if {[string match ICG* $master]} {
+      break
+    }
+    if {![string match BUF* $master]} {
+      utl::error FLW 970 "closure: $register's clock passes [$driver getName] ($master) before a clock gate."
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+note "hold: $slowed cells on the launch side of [llength $::env(CLOSURE_HOLD_REGISTERS)] registers changed to RVT"
 
 # Legalize only new, resized and moved cells
 set changed {}
@@ -278,5 +373,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/after.spef
 read_parasitics $out/after.spef
 slack_summary after
+note "after: ordering_loop setup slack [loop_slack]"
 clock_summary after
 close $report

@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 source $::env(PROJECT_DIR)/eco/route_changed.tcl
 
-foreach var {ECO_PATCH ECO_REPORT ECO_ROUTE ECO_DRT_ITERATIONS ECO_PORT_BUFFER ECO_SETUP_MARGIN} {
+foreach var {ECO_PATCH ECO_REPORT ECO_ROUTE ECO_DRT_ITERATIONS ECO_PORT_BUFFER ECO_SETUP_MARGIN ECO_VT_HOLD_MARGIN} {
   if {![info exists ::env($var)]} {
     utl::error FLW 970 "eco: $var is not set."
   }
@@ -338,60 +338,17 @@ foreach entry $new_registers {
     [$leaf getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
-# Long output nets
-# An output port whose driver sits far away sees the slew of the whole
-# wire: sign-off found scan_out[21] at 0.3226 ns against 0.32 ns at SS, its
-# port buffer 267 um from the port. Each output net whose driver lies more
-# than ECO_PORT_REPEAT um (Manhattan) from its port gets one buffer at the
-# midpoint, which halves the wire that each stage drives.
+# Long output nets (eco/port_repeaters.tcl). The closure stage puts the
+# same repeaters into the base revision, so on its final database this
+# finds none.
 if {$route && [info exists ::env(ECO_PORT_REPEAT)] && $::env(ECO_PORT_REPEAT) > 0} {
-  set limit [expr {$::env(ECO_PORT_REPEAT) * $dbu}]
-  set repeaters 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    set port_box [$bterm getBBox]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-    set driver_box [[$driver getInst] getBBox]
-    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
-    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
-    set distance [expr {abs($driver_x - $port_x) + abs($driver_y - $port_y)}]
-    if {$distance <= $limit} {
-      continue
-    }
-    set name eco_port_repeater_$repeaters
-    # insert_buffer appends a number to the names that it is given
-    set created [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
-      -location [list [expr {($driver_x + $port_x) / 2.0 / $dbu}] [expr {($driver_y + $port_y) / 2.0 / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net]
-    set inst [$block findInst [get_full_name $created]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 980 "eco: no repeater on [$net getName]."
-    }
+  source $::env(PROJECT_DIR)/eco/port_repeaters.tcl
+  foreach inst [port_repeaters $::env(ECO_PORT_REPEAT) $::env(ECO_PORT_BUFFER) eco_port_repeater eco_note] {
     lappend new_cells $inst
     foreach iterm [$inst getITerms] {
       eco_touch [$iterm getNet]
     }
-    eco_note [format "port %s: driver %.1f um away, repeater %s at the midpoint" [$bterm getName] \
-      [expr {$distance / double($dbu)}] [$inst getName]]
-    incr repeaters
   }
-  eco_note "ports: $repeaters repeaters on output nets longer than $::env(ECO_PORT_REPEAT) um"
 }
 
 # Sizing of the new cells
@@ -409,34 +366,70 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
   }
   # On a routed start the nets that the patch left as they were take the
   # extracted parasitics of the start database's final report (ECO_SPEF),
-  # and every net whose pins changed takes the placement estimate. A net
-  # missing from a SPEF read over nothing counts as a bare pin load, and a
-  # touched net kept in it keeps the start's wire without the new pins: the
-  # first ECO route was timed so, 185 ps better than sign-off found it. The
-  # touched nets are therefore left out of a copy of the SPEF
-  # (scripts/spef_drop_nets.py), which is read over the estimate.
+  # and every net whose pins changed takes the placement estimate. A touched
+  # net kept in the start's SPEF keeps the start's wire without the new
+  # pins, and one missing from it counts as a bare pin load; with two
+  # corners, a SPEF read over the estimate also left the touched nets bare.
+  # The first ECO route was timed so, 185 ps better than sign-off found it.
+  # The touched nets' sections of the estimate therefore replace theirs in
+  # a copy of the start's SPEF (scripts/spef_splice.py), which is read alone.
   proc eco_parasitics {} {
     global route touched out
-    estimate_parasitics -placement
     if {!$route || ![info exists ::env(ECO_SPEF)] || $::env(ECO_SPEF) eq ""} {
+      estimate_parasitics -placement
       return "placement estimate"
     }
+    estimate_parasitics -placement -spef_file $out/eco_estimate.spef
     set listing [open $out/eco_touched_nets.txt w]
     foreach {id net} [array get touched] {
       puts $listing [$net getName]
     }
     close $listing
-    exec python3 $::env(PROJECT_DIR)/scripts/spef_drop_nets.py $::env(ECO_SPEF) \
-      $out/eco_touched_nets.txt $out/eco_start_untouched.spef >@ stdout
+    set estimate [lindex [lsort [glob $out/eco_estimate*.spef]] 0]
+    exec python3 $::env(PROJECT_DIR)/scripts/spef_splice.py $::env(ECO_SPEF) $estimate \
+      $out/eco_touched_nets.txt $out/eco_edited.spef >@ stdout
     foreach corner {slow fast} {
-      read_spef -corner $corner $out/eco_start_untouched.spef
+      read_spef -corner $corner $out/eco_edited.spef
     }
     return "[array size touched] touched nets estimated, the rest from $::env(ECO_SPEF)"
   }
   set source_text [eco_parasitics]
   eco_note "sizing: parasitics: $source_text"
   with_output_to_variable before_sizing { report_worst_slack -max -digits 1 }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  # New cells may be resized, and the nets that they drive buffered; every
+  # other net is dont_touch, like every start cell.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set new_driver 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+        set new_driver 1
+      }
+    }
+    if {!$new_driver} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  # Buffers that the repair added are new cells too
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![info exists was([$inst getName])] && [lsearch -exact $new_cells $inst] < 0} {
+      lappend new_cells $inst
+      foreach iterm [$inst getITerms] {
+        eco_touch [$iterm getNet]
+      }
+      incr buffers
+    }
+  }
+  eco_note "sizing: $buffers buffers added on nets of new cells"
   with_output_to_variable after_sizing { report_worst_slack -max -digits 1 }
   set resized 0
   foreach inst $new_cells {
@@ -470,7 +463,19 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
     foreach inst [$block getInsts] {
       set flavour([$inst getName]) [[$inst getMaster] getName]
     }
+    # Cells on short paths keep their flavour (eco/vt_guard.tcl); new cells
+    # were sized above.
+    source $::env(PROJECT_DIR)/eco/vt_guard.tcl
+    eco_parasitics
+    set held [hold_guard $::env(ECO_VT_HOLD_MARGIN)]
+    foreach inst $new_cells {
+      $inst setDoNotTouch 1
+    }
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -repair_tns 100
+    foreach inst [concat $held $new_cells] {
+      $inst setDoNotTouch 0
+    }
+    eco_note "threshold swaps: [llength $held] start cells with less than $::env(ECO_VT_HOLD_MARGIN) ps of hold slack kept as they are"
     with_output_to_variable after_swaps { report_worst_slack -max -digits 1 }
     set swapped 0
     foreach inst [$block getInsts] {
@@ -487,6 +492,7 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
   eco_parasitics
   with_output_to_variable retimed {
     report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
     report_tns -max -digits 1
   }
   foreach line [split [string trim $retimed] "\n"] {

@@ -70,6 +70,8 @@ ECO_EDIT_ONLY ?= 0
 # setup margin (ps) of the new cells' sizing and the start cells' threshold
 # swaps: the flow's timing read the base 20 ps better than sign-off's OCV
 ECO_SETUP_MARGIN ?= 40
+# start cells with less hold slack (ps, fast corner) keep their flavour
+ECO_VT_HOLD_MARGIN ?= 40
 ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Placed database of the timing trial and its variant
@@ -99,7 +101,7 @@ define eco_apply
 	ECO_PATCH=$(FLOW_WORK)/results/asap7/iommu/$(1)/eco_patch.tcl \
 	ECO_REPORT=$(FLOW_WORK)/results/asap7/iommu/$(1)/eco.txt \
 	ECO_ROUTE=$(3) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_PLACE=$(ECO_PLACE) ECO_SIZE=$(ECO_SIZE) \
-	ECO_PORT_REPEAT=$(ECO_PORT_REPEAT) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_EDIT_ONLY=$(ECO_EDIT_ONLY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_PORT_REPEAT=$(ECO_PORT_REPEAT) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_EDIT_ONLY=$(ECO_EDIT_ONLY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) \
 	ECO_SPEF=$(wildcard $(basename $(2)).spef) \
 	  $(call ORFS_AT,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/eco/strict_reads.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cat $(FLOW_WORK)/results/asap7/iommu/$(1)/eco.txt
@@ -114,7 +116,8 @@ flow-eco-route: eco-synth flow-closure-final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_START) $(ECO_SYNTH_RESULTS)/1_synth.odb $(PROJECT_DIR)/eco/strict_reads.tcl \
-		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/scripts/eco_patch.py $(PROJECT_DIR)/scripts/eco_netlist.tcl
+		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/scripts/eco_patch.py $(PROJECT_DIR)/scripts/eco_netlist.tcl \
+		$(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl $(PROJECT_DIR)/scripts/spef_splice.py
 	$(call eco_apply,$(ECO_VARIANT),$(ECO_START),1)
 
 flow-eco: flow-eco-route

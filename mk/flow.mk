@@ -71,20 +71,39 @@ CLOSURE_DRT_ITERATIONS ?= 10
 CLOSURE_LEAF_OFFSET ?= 20
 # the port register over the skew limit in the whole run of runs/closure-pass.rst
 CLOSURE_LATE_REGISTERS ?= u_walker.g_slot[1].request_q[56]
+# output nets whose driver lies further from the port (um) get a midpoint
+# repeater (eco/port_repeaters.tcl)
+CLOSURE_PORT_REPEAT ?= 150
+CLOSURE_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
+# setup margin (ps) of the threshold swaps before the route (eco/closure.tcl);
+# review finding S5 keeps 60 ps through the ORD decision
+CLOSURE_VT_MARGIN ?= 65
+# cells with less hold slack (ps, fast corner) keep their flavour
+CLOSURE_VT_HOLD_MARGIN ?= 40
+# registers whose launch into an SRAM pin missed hold at FF in sign-off
+# (eco/closure.tcl): they and their clock path to the gate go to RVT
+CLOSURE_HOLD_REGISTERS ?= u_intake.g_skid[1].word[1]
 ORFS_CLOSURE = $(call ORFS_AT,$(CLOSURE_VARIANT))
 
 .PHONY: flow-closure flow-closure-final
 flow-closure: flow-final
 	$(MAKE) --no-print-directory $(CLOSURE_RESULTS)/5_route.odb
 
-$(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.spef $(PROJECT_DIR)/eco/closure.tcl $(PROJECT_DIR)/eco/route_changed.tcl
+$(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.spef $(PROJECT_DIR)/eco/closure.tcl \
+		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl
 	mkdir -p $(CLOSURE_RESULTS)
+	rm -f $(CLOSURE_RESULTS)/5_route.odb
 	CLOSURE_RESULTS=$(CLOSURE_RESULTS) CLOSURE_REPORT=$(CLOSURE_RESULTS)/closure.txt \
 	CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) \
 	CLOSURE_DRT_ITERATIONS=$(CLOSURE_DRT_ITERATIONS) CLOSURE_LEAF_OFFSET=$(CLOSURE_LEAF_OFFSET) \
 	CLOSURE_LATE_REGISTERS='$(CLOSURE_LATE_REGISTERS)' CLOSURE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOSURE_PORT_REPEAT=$(CLOSURE_PORT_REPEAT) CLOSURE_PORT_BUFFER=$(CLOSURE_PORT_BUFFER) \
+	CLOSURE_VT_MARGIN=$(CLOSURE_VT_MARGIN) CLOSURE_VT_HOLD_MARGIN=$(CLOSURE_VT_HOLD_MARGIN) \
+	CLOSURE_HOLD_REGISTERS='$(CLOSURE_HOLD_REGISTERS)' \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/closure.tcl RUN_LOG_NAME_STEM=5_4_closure
 	cat $(CLOSURE_RESULTS)/closure.txt
+	grep -q "^after: ordering_loop" $(CLOSURE_RESULTS)/closure.txt
+	test -s $(CLOSURE_RESULTS)/5_route.odb
 
 flow-closure-final: flow-closure
 	$(MAKE) --no-print-directory $(CLOSURE_RESULTS)/6_final.odb

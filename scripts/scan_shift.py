@@ -209,7 +209,8 @@ def write_missing_models(netlist, known, path):
     for cell in sorted(set(used) - known):
         if cell.startswith("ICG"):
             lines += [f"module {cell} (output GCLK, input ENA, input SE, input CLK);",
-                      "  ICGx1_ASAP7_75t_L cell (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));",
+                      # 'cell' is a keyword of SystemVerilog's configurations
+                      "  ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));",
                       "endmodule"]
         elif all(not pins for pins in used[cell]):
             lines += [f"module {cell};", "endmodule"]

@@ -1,0 +1,93 @@
+closure-vt: repeaters and threshold swaps in the base revision's closure stage
+=============================================================================
+
+The base revision kept two misses after ``runs/closure-eco.rst``: one
+scan_out buffer at 0.3226 ns of slew against 0.32 ns at SS, and the
+ordering-loop reserve of review finding S5 (+34.1 ps against 60 ps). Both
+had a tried fix outside the base: the ECO stage's midpoint repeaters
+(``runs/eco-route.rst``) and a threshold-swap trial
+(``runs/loop-vt-trial.rst``). This pass puts both into the closure stage
+(``eco/closure.tcl``), ahead of its route, so they are part of the base
+revision's final database ``closure/6_final``.
+
+The machine had been replaced, so the base was rebuilt from the committed
+flow (14 threads). The base route repeated the recorded one exactly:
+16,739, 1,689, 1,062, 29, 9, 2, 2 and 0 markers, as in
+``runs/closure-pass.rst``, in 44.7 minutes (97 before, on the earlier
+machine).
+
+What the stage now does
+-----------------------
+
+From ``closure.txt`` of the stage:
+
+* repeaters: a ``BUFx4_ASAP7_75t_R`` at the midpoint of each output net whose
+  driver lies more than 150 um from its port (``eco/port_repeaters.tcl``,
+  shared with the ECO stage): 11 nets, scan_out[13] to [23], drivers 185 to
+  286 um away.
+* repair: as before (repair_design, setup and hold repair), 220 cells added.
+* threshold swaps: every path with less than 65 ps of setup slack at SS
+  (``repair_timing -sequence vt_swap``); cells whose output has less than
+  40 ps of hold slack at the fast corner keep their flavour
+  (``eco/vt_guard.tcl``, 16,998 cells). 73 cells swapped; the ordering loop
+  went from +36.0 to +67.8 ps in the stage's timing (base SPEF).
+* SRAM hold: ``u_intake.g_skid[1].word[1]`` and its clock path up to its
+  clock gate (leaf buffer, gate's buffer, ICG) change to RVT, which
+  launches it later.
+* route: every wire again from the guides: 16,700, 1,746, 1,128, 25 and 0
+  markers in 8.9, 13.1, 6.8, 3.4 and 0.5 minutes (32.7 minutes, peak 27.0
+  GB).
+* after the route, with OpenRCX parasitics: worst setup +59.8 ps at the slow
+  corner, hold +1.8 ps at the fast corner, no slew or capacitance pin over,
+  ordering loop +67.3 ps.
+
+Two attempts that did not stand
+-------------------------------
+
+1. Swaps after the route. The first version swapped in a session of its
+   own on the routed database, timed with its extraction (85 swaps, loop
+   +67.3 ps). Sign-off's LVS then found 196 nets open and its parasitics
+   check 196 nets without wires: the swapped cells' pins are not drawn
+   alike in every flavour (``_50779_``, OA222x2 RVT to SLVT, for one), so
+   the old wires no longer reached them. The swaps now come before the
+   route.
+2. Hold at an SRAM pin. The same database missed hold at FF by 22.0 ps and
+   at TT by 6.7 ps from ``u_intake.g_skid[1].word[1]`` to
+   ``u_window.u_desc_hi.u_macro/wd_in[1]`` (``signoff run --only
+   slack,clocks``), where the flow's fast corner read +1.8 ps: sign-off
+   times the SRAMs with their typical view and 50 ps of hold at every
+   corner. One of the path's cells had been swapped; with the hold guard
+   it kept RVT, and the miss was still -14.5 ps at FF. Its data cells are
+   all RVT already. A trial that swapped the launching register and its
+   clock path to the gate to RVT on that database gave +1.5 ps (slack and
+   clocks passing, ``--out build/signoff/holdtry``), which the stage now
+   does before the route.
+
+Checks on closure/6_final
+-------------------------
+
+``signoff run signoff/iommu.toml --only slack,parasitics,lvs,electrical,clocks
+-j 4`` (before the whole run): all five pass.
+
+Own timing (``scripts/report_timing.tcl`` with ``closure/6_final.spef``):
+
+=================  ===========  ===========
+Group              SS           FF
+=================  ===========  ===========
+ordering_loop      +67.3 ps     hold +7.8 ps
+core_clk setup     +59.8 ps     +202.9 ps
+core_clk hold      +8.1 ps      +1.8 ps
+fabric_clk setup   +79.7 ps     +363.5 ps
+fabric_clk hold    +16.9 ps     +3.6 ps
+egr_ready          +78.8 ps     hold +25.5 ps
+=================  ===========  ===========
+
+S5's 60 ps at SS through the ORD decision is met (+67.3 ps).
+
+``make signoff-own``: scan shift, four-state reset, final floorplan
+(utilization 53.9%), cells (53,859 placed, SLVT 15.2%), routing layers,
+each with its self-test. The scan shift first failed to compile: the
+clock gate swapped to RVT (``ICGx1_ASAP7_75t_R``) got a generated model
+whose instance was named ``cell``, a SystemVerilog keyword;
+``scripts/scan_shift.py`` now names it ``u_gate``, and the check passes
+(24 chains, 8,842 flops) and its self-test catches both broken chains.
