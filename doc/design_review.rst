@@ -135,29 +135,22 @@ Findings
      - medium
      - Paths through the ORD decision keep 60 ps of setup slack at SS in the
        base revision.
-     - open: +110.9 ps after placement with ideal clocks and +86.1 ps after
-       the clock tree, both with placement parasitics, once the pointer-cache
-       hit was taken out of the loop (``runs/full-first.rst``); +45.7 ps at
-       SS on the routed database with extracted parasitics, below the 60 ps
-       (``runs/signoff-first.rst``, route ended with 3,200 markers) and
-       +34.4 ps in the second pass (``runs/signoff-second.rst``, 3,152
-       markers), both below the 60 ps; +70.6 ps at SS on the routed
-       database of the channel floorplan (``runs/route-channel.rst``),
-       above it; +36.0 ps at SS on the converged route of the closure pass
-       (``runs/closure-pass.rst``), below it, with the worst path from the
-       data FIFO's read pointer through slow fan-out buffers. The late
-       change, tried on the placed base database, takes the loop from
-       +88.8 to +10.7 ps (78.1 ps, ``runs/eco-trial.rst``), more than the
-       60 ps kept for it; +34.1 ps at SS on the base revision's final
-       database after the closure ECO (``runs/closure-eco.rst``), below it,
-       on the same path. The ``iommu_eco`` stage may therefore swap start
-       cells on the slowed paths to a faster threshold flavour. A trial of
-       such swaps on the base's final database (49 cells changed flavour,
-       no wire changed) reached +64.7 ps in the loop at SS with FF hold
-       unchanged at +2.1 ps (``runs/loop-vt-trial.rst``); it was not written
-       into the base revision, which would need a new whole sign-off run
-       and the late change applied again, so the base revision keeps
-       +34.1 ps and S5 stays open for it
+     - met: +67.3 ps at SS through the ORD decision on the base
+       revision's final database (``scripts/report_timing.tcl`` with
+       ``closure/6_final.spef``, ``runs/closure-vt.rst``), after the closure
+       stage swapped 73 cells on paths under 65 ps to a faster threshold
+       flavour before its route. Earlier figures: +110.9 ps after placement
+       and +86.1 ps after the clock tree (``runs/full-first.rst``); +45.7 ps
+       and +34.4 ps on the first two routed passes
+       (``runs/signoff-first.rst``, ``runs/signoff-second.rst``); +70.6 ps
+       on the channel floorplan (``runs/route-channel.rst``); +36.0 ps and
+       +34.1 ps after the closure pass and the first closure ECO
+       (``runs/closure-pass.rst``, ``runs/closure-eco.rst``), where the flow
+       SDC's fan-out bound and a 5 ps setup repair did not reach it; a swap
+       trial on that database reached +64.7 ps (``runs/loop-vt-trial.rst``).
+       The late change costs the loop 37.3 ps on the placed base
+       (``runs/eco-keep-trial.rst``), and on the routed ECO revision the loop
+       keeps +35.0 ps at SS, setup met (``runs/eco-route-2.rst``)
 
 Strictly ordered reads
 ----------------------
@@ -261,6 +254,10 @@ cases by their number in the model.
      - The term is reduced beside rule 1's reduction of the same set and
        adds about one gate level, inside the 60 ps kept by S5. Unmarked
        streams gain no stall or stage.
-     - ECO timing at SS on the patched database (not yet run); run
-       ``workload`` on ``iommu_eco`` gives 1.000 hits per cycle and a hit
-       latency of 5 cycles
+     - ECO timing at SS on the routed ECO database: the first routed
+       version missed setup by 164.5 ps, with the new term rebuilt behind
+       rule 1's reduction (``runs/eco-route.rst``); with the term kept as a
+       net of its own it is OR-ed in beside it and setup at SS is +35.0 ps
+       in sign-off (``runs/eco-route-2.rst``); run ``workload`` on
+       ``iommu_eco`` gives 1.000 hits per cycle and a hit latency of 5
+       cycles

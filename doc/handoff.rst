@@ -88,17 +88,22 @@ Figures and open items
 ----------------------
 
 The figures of the last runs and every open item with its reason stand in
-the README's table and ``signoff/pending``. The base revision is
-``closure/6_final`` (``runs/closure-eco.rst``) and is not signed off: one
-scan_out buffer is 2.6 ps over the slew limit at SS, the rtl check pairs the
-pointer cache's LRU flops in mirrored order, and the ordering loop keeps
-+34.1 ps of the 60 ps reserved for the late change. Its views were written
-from that database. The late change ran as ``make flow-eco`` on that database at commit
-``5727295`` (``runs/eco-route.rst``), and ``build/views/eco`` was written
-from ``eco/6_final``. That revision is not signed off either: its whole run
-ended SIGNOFF FAIL with setup at SS 164.5 ps short on 516 endpoints through
-the new ORD term, the same rtl pairing as the base, and four checks whose
-settings the ECO configuration lacked (now shared in
-``signoff/iommu.common.toml``). Its frozen, equiv, gatesim, electrical,
-clocks, routing, DRC and LVS checks passed, and its own targets pass (0.17%
-of cells added or swapped). Neither revision has had a ``--release`` run.
+the README's table and ``signoff/pending``. Both revisions were built from
+commit ``cc2a58f`` on one machine, and each had one whole ``signoff run
+--record`` in both modes at SS, TT and FF.
+
+- ``iommu``: ``closure/6_final`` (``runs/closure-vt.rst``), SIGNOFF OPEN with
+  27 checks passed. Setup +59.8 ps and hold +1.8 ps (FF) in sign-off, the
+  ordering loop +67.3 ps at SS (the 60 ps of review finding S5 met), IR drop
+  2.50% at the 24 bump pads, DRC and LVS clean. Open: the rtl check pairs
+  the pointer cache's LRU flops in mirrored order (128 registers and the
+  ways' 4 enables); equiv, gate-level simulation and the bench pass.
+- ``iommu_eco``: ``eco/6_final`` (``runs/eco-route-2.rst``), made from the
+  base revision's database by ``make flow-eco``: 103 cells added, 20
+  removed, 2 swapped, 0.18% of the start's cells; SIGNOFF OPEN with 28 checks
+  passed. Setup +35.0 ps at SS and hold +1.2 ps (FF) in sign-off, frozen
+  ports, pins, outline, placement and clock tree against the base, DRC and
+  LVS clean. Open: the same rtl pairing as the base.
+
+Neither revision has reached SIGNOFF PASS, and neither has had a
+``--release`` run or a ``make signoff`` from a clean clone.

@@ -91,3 +91,55 @@ clock gate swapped to RVT (``ICGx1_ASAP7_75t_R``) got a generated model
 whose instance was named ``cell``, a SystemVerilog keyword;
 ``scripts/scan_shift.py`` now names it ``u_gate``, and the check passes
 (24 chains, 8,842 flops) and its self-test catches both broken chains.
+
+Worst path of each group on closure/6_final (``scripts/report_timing.tcl``,
+functional mode, ``closure/6_final.spef``; setup at SS, hold at FF):
+
+================  ==========================================================  ========
+Group             Worst path                                                  Slack
+================  ==========================================================  ========
+ordering_loop     SS setup: ``u_data_fifo.r_bin[1]`` to ``u_missbuf.state[42]``  +67.3 ps
+ordering_loop     FF hold: ``u_missbuf.entry_stash[72]`` to ``entry_stash[32]``   +7.8 ps
+sram_read         SS setup: ``u_window.u_desc_lo.u_macro`` to ``u_tlb.cmp[158]``  +94.6 ps
+sram_read         FF hold: ``u_walker.u_pc_way0.u_macro`` to ``g_slot[2].pointer_q[26]``  +183.7 ps
+egr_ready         SS setup: ``egr_ready`` to ``u_egress.valid``                  +78.8 ps
+egr_ready         FF hold: ``egr_ready`` to ``u_egress.read_ptr[0]``             +25.5 ps
+hold_fanout       SS setup: ``u_tlb.hold`` to ``u_tlb.cmp[71]``                  +145.3 ps
+hold_fanout       FF hold: ``u_tlb.hold`` to ``u_tlb.cmp[58]``                   +83.9 ps
+crossing          SS setup: ``u_data_fifo.g_word[0].word[66]`` to ``u_walker.fill_set[0]``  +277.0 ps
+crossing          FF hold: ``u_addr_fifo.g_word[7].word[40]`` to ``g_word[5].word[40]``  +10.1 ps
+core_clk          SS setup: ``u_intake.read_ptr`` to ``u_tlb.u_way3.u_macro``     +59.8 ps
+core_clk          FF hold: ``u_walker.g_slot[7].result_q[28]`` to ``g_slot[3].result_q[28]/SI``  +1.8 ps
+fabric_clk        SS setup: ``walk_rid[1]`` to ``u_walk_bridge.rready``          +79.7 ps
+fabric_clk        FF hold: ``walk_rdata[48]`` to ``u_data_fifo.g_word[0].word[50]``  +3.6 ps
+================  ==========================================================  ========
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/iommu.toml --record -j 12`` on ``closure/6_final``
+(22 minutes, ``build/signoff/iommu``): **SIGNOFF OPEN**, 27 checks passed,
+open only ``rtl`` on its two listed rows (128 ``u_walker.pc_lru`` registers
+and the pointer cache's 4 enables, ``signoff/pending``); frozen, antenna,
+rebuilt, levels and faults not applicable. Figures, from the report:
+
+==========================  =================================================
+Item                        Figure
+==========================  =================================================
+setup, func                 +59.8 ps SS, +159.1 ps TT, +207.2 ps FF
+setup, shift                +170.9 ps SS, +237.1 ps TT, +276.6 ps FF
+hold, both modes            +8.1 ps SS, +8.0 ps TT, +1.8 ps FF
+output budget (setup)       +70.7 ps at SS (egr_data[31])
+pulse width                 +518.5 ps at SS
+slew, capacitance           0 pins over at any corner; worst slew 0.283 ns at
+                            SS against 0.32 ns
+clock slew                  44.7 ps at TT against 60 ps
+port-register skew          53.6 ps at SS against 58.8 ps (core_clk)
+routing                     0 opens, 0 shorts, 0 rule violations;
+                            419,697 um of wire
+DRC, LVS                    pass (258 rules run)
+IR drop                     VDD 2.50%, VSS 2.28% against 3%
+power                       65.73 mW at TT on the workload
+equiv, gatesim              6 of 6, 22 of 22
+bench, coverage, mutants    15 of 15, 100% lines and branches, pass
+==========================  =================================================

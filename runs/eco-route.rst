@@ -93,3 +93,10 @@ crossings 7 of 7, constrained 19 of 19 and sdc 23 of 23. The ECO was not run aga
 with a fix for the setup miss. The shift mode's slack and electrical checks,
 and IR with the bump feed points, have not run on ``eco/6_final``. No ``--release`` run was made on either revision, and
 ``make signoff`` was not run from a clean clone.
+
+Later
+-----
+
+The causes of the setup miss were mended and the ECO was routed again on
+the new base revision: ``runs/eco-keep-trial.rst`` and
+``runs/eco-route-2.rst``.

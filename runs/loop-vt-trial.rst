@@ -44,3 +44,9 @@ would change the base's final database, which then needs a new GDS, a new
 whole sign-off run, and the late change applied again on top of it; none of
 that was run. No sign-off check has seen the swapped database; the figures
 are the project's own timing only.
+
+Later: the closure stage now makes such swaps before its route, with cells
+on short paths kept (``runs/closure-vt.rst``); swapping after the route, as
+this trial did, leaves nets open, because a cell's pins are not drawn alike
+in every flavour. This trial's database was never checked by sign-off's
+LVS.

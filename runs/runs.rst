@@ -53,6 +53,13 @@ eco-route           6_final      12       -164.5 ps (sign-off  not read     +14.
 (iommu_eco)                               SS, 516 endpoints)               (sign-off)                     placed cells
 loop-vt-trial       6_final,     12       +60.7 / 0 ps        +65.5 ps     +13.1 ps      n/a       n/a    49 threshold swaps,
 (not written)       swaps                 (extracted)                                                     no wire changed
+eco-keep-trial      3_place      12       +29.7 / 0 ps        +64.5 ps     +9.2 ps       n/a       n/a    iommu_eco on the
+                                                                                                          placed base, loop
+                                                                                                          +51.5 ps
+closure-vt          6_final      12       +59.8 / 0 ps        +79.7 ps     +8.1 ps       0         0      base revision,
+                                          (sign-off)                                                      53,859 cells
+eco-route-2         6_final      12       +35.0 / 0 ps        +80.1 ps     +7.6 ps       0         0      iommu_eco, 105
+                                          (sign-off)                                                      cells changed
 ==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -62,7 +69,11 @@ own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
 ``mutants-first.rst``, ``scan-stitch.rst``, ``cts-first.rst``,
 ``full-first.rst``, ``signoff-first.rst``, ``signoff-second.rst``,
 ``route-channel.rst``, ``closure-pass.rst``, ``closure-eco.rst``,
-``loop-vt-trial.rst`` and ``eco-route.rst`` (its row is sign-off's figure). The ``6_final`` row is timed
+``loop-vt-trial.rst``, ``eco-route.rst`` (its row is sign-off's figure),
+``eco-keep-trial.rst``, ``closure-vt.rst`` and ``eco-route-2.rst`` (their
+6_final rows give sign-off's setup at SS and the own script's fabric
+figure; hold is sign-off's at SS for closure-vt and the own script's at SS
+for eco-route-2). The ``6_final`` row is timed
 with the flow's extraction (OpenRCX), not placement parasitics; its hold
 figure is at SS (FF: -256.1 ps). The ``signoff-second`` row is timed the
 same way (FF hold: -334.4 ps), and so are ``route-channel`` (FF hold:

@@ -18,16 +18,13 @@ gds = "build/flow/results/asap7/iommu/$eco.gds"
 # Frozen against the start. The two flops of the change join existing clock
 # leaves, and the gates that the patch leaves without a load are removed.
 # The removed gates are named by the start database: this is the patch's own
-# list (eco_patch.txt of the variant eco) from make flow-eco on the base's
-# final database, closure/6_final, the same 33 names as the trial's on the
-# placed database.
+# list ("removed cells" in eco_patch.txt of the variant eco) from make
+# flow-eco on the base's final database, closure/6_final.
 [frozen]
 start = "build/flow/results/asap7/iommu/$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_tlb.cmp_strict*", "u_tlb.sel_strict*",
           "_86265_", "_86264_", "_82202_", "_82201_", "_85092_", "_85665_", "_84458_",
-          "_84457_", "_84456_", "_86838_", "_86837_", "_86836_", "_88888_", "_82892_",
-          "_82891_", "_83488_", "_83487_", "_83486_", "_86915_", "_86914_", "_86913_",
-          "_88124_", "_88123_", "_88702_", "_88701_", "_88700_", "_82198_", "_49222_",
-          "_49221_", "_49219_", "_49218_", "_49201_", "_49184_"]
+          "_86838_", "_88888_", "_88887_", "_82892_", "_83488_", "_86915_", "_88124_",
+          "_88702_", "_82198_", "_82197_", "_82196_", "_82195_", "_82194_"]
 reason = "u_tlb.cmp_strict and u_tlb.sel_strict are the change's two flops, each on the clock leaf of its nearest scan flop; the other names are gates of the start that the patch left without a load (doc/plan.rst, Strictly ordered reads)"

@@ -13,97 +13,92 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ## Targets and results
 
-Figures come from the base revision's final database `closure/6_final`
-(`runs/closure-eco.rst`): the RTL frozen at `eb8e5d2`, the flow of commit
-`a48dfc5` built from synthesis (`runs/closure-pass.rst`), then the closure
-ECO of commit `c278ee1` on the routed database, routed again to no marker,
-with fill and GDS. One whole `signoff run signoff/iommu.toml --record` ran on
-it in both modes at SS, TT and FF (`build/signoff/full`, 56 minutes). Its
-verdict was **SIGNOFF FAIL** only because slack and clocks still carried
-pending rows of misses that the ECO had mended. With `signoff/pending`
-rewritten from that run, `--only slack,clocks,electrical` passes slack and
-clocks and leaves electrical open on its listed row. The figures are
-recorded in `runs/signoff.csv`, and the project's own checks ran on the same
-database.
+Figures come from the base revision's final database `closure/6_final`,
+built from commit `cc2a58f` on this machine: the RTL frozen at `eb8e5d2`,
+the flow from synthesis, and the closure stage (`eco/closure.tcl`) on the
+routed database, routed again to no marker, with fill and GDS
+(`runs/closure-vt.rst`). One whole `signoff run signoff/iommu.toml
+--record` ran on it in both modes at SS, TT and FF (22 minutes): **SIGNOFF
+OPEN**, 27 checks passed, only `rtl` open on its listed rows. The figures
+are recorded in `runs/signoff.csv`; the project's own checks ran on the
+same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1,176 ps, setup met with 5% OCV | +8.8 ps (func), +174.7 ps (shift) | closure-eco: slack |
-| Fabric clock at SS | 1,250 ps | +44.4 ps | report_timing, closure/6_final |
-| Hold | met at SS, TT and FF | +13.1, +10.2 and +2.1 ps, both modes | closure-eco: slack |
-| Clock pulse width | met | +516.8 ps | closure-eco: slack |
-| Output budget | met | +56.5 ps at SS | closure-eco: slack |
-| Ordering loop reserve | 60 ps at SS | **+34.1 ps** | report_timing, closure/6_final |
-| Slew and capacitance | Liberty's limits | **1 pin over at SS**: `scan_out_buffer_21/Y` 0.3226 ns against 0.32 ns; TT, FF and capacitance met | closure-eco: electrical |
-| Clock slew | 60 ps at TT | 46.7 ps | closure-eco: clocks |
-| Port-register skew | 58.8 ps | 54.6 ps at SS | closure-eco: clocks |
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +59.8 ps (func), +170.9 ps (shift) | sign-off: slack |
+| Fabric clock at SS | 1,250 ps | +79.7 ps | report_timing, closure/6_final |
+| Hold | met at SS, TT and FF | +8.1, +8.0 and +1.8 ps, both modes | sign-off: slack |
+| Clock pulse width | met | +518.5 ps | sign-off: slack |
+| Output budget | met | +70.7 ps at SS | sign-off: slack |
+| Ordering loop reserve (S5) | 60 ps at SS | +67.3 ps | report_timing, closure/6_final |
+| Slew and capacitance | Liberty's limits | 0 pins over; worst slew 0.283 ns against 0.32 ns | sign-off: electrical |
+| Clock slew | 60 ps at TT | 44.7 ps | sign-off: clocks |
+| Port-register skew | 58.8 ps | 53.6 ps at SS | sign-off: clocks |
 | Hit throughput | 1 translation per cycle | 1.000 | bench run `workload` |
 | Hit latency | at most 6 cycles | 5 | bench run `workload` |
-| Placed cells | about 48,000 | 53,842 (+12.2%) | check-cells |
+| Placed cells | about 48,000 | 53,859 (+12.2%) | check-cells |
 | SRAM macros | 12 | 12 | check-final-floorplan |
-| SLVT share | at most 25% | 15.1% | check-cells |
+| SLVT share | at most 25% | 15.2% | check-cells |
 | Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 52.1% at start, 53.9% final | check-floorplan |
 | Signal layers | M1 to M7, grid on M8 and M9 | signals on M7 and below | check-routing |
-| Routing | no open or short | pass: router converged, no marker, short or open | closure-eco: routing |
-| LVS | clean | pass | closure-eco: lvs |
-| DRC | clean | pass | closure-eco: drc |
-| Static IR drop | within 3% per rail | VDD 2.50%, VSS 2.28% at the 24 bump pads | closure-eco: ir |
-| Power | no limit given | 65.72 mW at TT on the workload | closure-eco: power |
-| RTL match | netlist equals RTL | **open**: 128 registers (`u_walker.pc_lru`) and 4 pointer-cache macro inputs differ, because synthesis names the array's flops in the opposite order to the check; outputs match | closure-eco: rtl |
-| Equivalence, gate-level simulation | pass | pass 6 of 6, 22 of 22 | closure-eco |
+| Routing | no open or short | pass: router converged, no marker, short or open | sign-off: routing |
+| LVS | clean | pass | sign-off: lvs |
+| DRC | clean | pass | sign-off: drc |
+| Static IR drop | within 3% per rail | VDD 2.50%, VSS 2.28% at the 24 bump pads | sign-off: ir |
+| Power | no limit given | 65.73 mW at TT on the workload | sign-off: power |
+| RTL match | netlist equals RTL | **open**: 128 registers (`u_walker.pc_lru`) and 4 pointer-cache macro inputs differ, because synthesis names the array's flops in the opposite order to the check; outputs match | sign-off: rtl |
+| Equivalence, gate-level simulation | pass | pass 6 of 6, 22 of 22 | sign-off |
 | Scan | chains by domain, at most about 500 flops | 24 chains, 8,842 flops, shift passes on the final netlist | scan-shift |
 | Reset | control outputs known after reset | passes | fourstate |
-| Mutants | 85% and 70% | 30 of 30 and 20 of 20 (both revisions) | closure-eco, CI |
-| Coverage | 90% lines and branches | 100% and 100% (both revisions) | closure-eco, CI |
+| Mutants | 85% and 70% | pass (both revisions) | sign-off, CI |
+| Coverage | 90% lines and branches | 100% and 100% (both revisions) | sign-off, CI |
 
-The whole run before the closure ECO is in `runs/closure-pass.rst`.
+The late change (`iommu_eco`) on top of it is in `runs/eco-route-2.rst`
+(built from the same commit): SIGNOFF OPEN with 28 checks passed and only
+`rtl` open on the same pairing; setup +35.0 ps at SS, hold +1.2 ps at FF,
+frozen placement and clock tree against the base, 105 cells added or
+swapped (0.18%), all 24 chains shift.
 
 ## Status
 
-The design is **not signed off**. The closure ECO (`make flow-closure-final`,
-`eco/closure.tcl`) moved the clock leaf buffers that stood far from their
-sinks, sped up the gated branch of the late port register, repaired slew
-and hold, and routed the block anew from its guides. Hold, clock slew and
-port skew now pass at every corner, setup is met in both modes, and
-routing, DRC, LVS and IR drop pass.
+Neither revision is signed off: both whole runs end **SIGNOFF OPEN** on one
+check, `rtl`, whose two rows are listed in `signoff/pending`. There the
+netlist is right (equiv, gate-level simulation and the bench pass), but
+synthesis (`--no-implicit-memories`) packs the unpacked array
+`u_walker.pc_lru[128]` with set s in bit 127-s and names each flop by its
+bit, while the check names them by set, so it pairs mirrored flops; keeping
+the names needs a new synthesis and a rebuild of the base from synthesis.
+Everything else passes in both revisions: timing in both modes at SS, TT
+and FF, electrical, clocks, routing, DRC, LVS, IR drop, equivalence,
+gate-level simulation, bench, coverage and mutants.
 
-Open, each in `signoff/pending`: one scan_out buffer 2.6 ps over the slew
-limit at SS; the `rtl` check's 128 `u_walker.pc_lru` registers and the
-pointer cache's two enables, where the netlist is right but synthesis names
-the array's flops in the reverse order of the check's reading (a
-name-keeping synthesis needs a rebuild from synthesis); and the ordering-loop
-reserve of review finding S5 (+34.1 ps against 60 ps). Routing an ECO
-incrementally on the routed database did not converge here (1,579 markers
-that the router would not mend), so both ECO stages route the whole block
-again, about 90 minutes.
+Closed in this pass (`runs/closure-vt.rst`): the scan_out slew miss (11
+midpoint repeaters in the closure stage), the ordering-loop reserve of
+review finding S5 (+67.3 ps against 60 ps, by 73 threshold swaps before the
+closure route), and a hold miss at an SRAM pin that the first version of
+those swaps caused (-22.0 ps at FF, mended by launching the register later).
+The late change now meets setup: its term is a kept net of its own in the
+ECO RTL, which the patch ORs in beside the older rule
+(`runs/eco-keep-trial.rst`), and the ECO stage times its edits with the
+touched nets' estimate spliced into the start's SPEF
+(`runs/eco-route-2.rst`). The first routed ECO had missed by 164.5 ps
+(`runs/eco-route.rst`).
 
-The late change (`iommu_eco`): specification, Murphi model, RTL under the
-define `IOMMU_STRICT_READS`, reference model, the `strict` bench run, its
-design file and sign-off configuration, and the ECO stage (`make flow-eco`)
-are in. Without the define the flow's synthesis gives the base netlist
-line for line. The stage ran on `closure/6_final` at commit `5727295`
-(`runs/eco-route.rst`): 88 patch cells, 33 gates removed, 11 scan_out
-repeaters, 3 threshold swaps, routed again to no marker; its own targets
-pass (0.17% of cells added or swapped, no start cell moved, clock tree
-kept, all 24 chains shift), and the views of both revisions were written.
-Its whole `signoff run signoff/iommu_eco.toml --record` ended **SIGNOFF
-FAIL**: setup at SS misses by 164.5 ps on 516 endpoints through the new
-term (the stage's own timing called it +34.1 ps), the rtl check has the
-base's pc_lru pairing, and four checks failed because that configuration
-lacked the base's modes, crossings, allowed ports and budgets. Those now
-come from `signoff/iommu.common.toml`, and a rerun of `structure`,
-`crossings`, `constrained` and `sdc` on the same database passed all four
-(`runs/eco-route.rst`). Electrical passes there: the repeaters mend the slew
-miss that the base revision keeps. A trial of 49 threshold swaps on the
-base's final database brought the ordering loop to +64.7 ps
-(`runs/loop-vt-trial.rst`) but was not written into the base revision.
-No `--release` run and no `make signoff` from a clean clone were made, so
-there is no release 1.0.
+Not done: no `make signoff` from a clean clone (it rebuilds everything; by
+this pass's stage times about two and a half hours), so there is no release
+1.0. No `signoff run --release` (nothing may be open) has a recorded result
+at this commit.
+
+Both ECO stages route the whole block again from its guides (about 37
+minutes here): routing an ECO incrementally on the routed database did not
+converge (`runs/closure-eco.rst`).
 
 The RTL is frozen at commit `eb8e5d2`. Synthesized with the closure pass's
-settings it gives 49,977 cells. After freeze, an RTL change needs a reason
+settings it gives 49,965 cells. After freeze, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
-message.
+message; the ECO revision's RTL sits under the define `IOMMU_STRICT_READS`,
+and `make eco-base-unchanged` shows the base netlist unchanged by it.
+
 
 ## Using the repository
 
