@@ -105,5 +105,7 @@ commit ``cc2a58f`` on one machine, and each had one whole ``signoff run
   ports, pins, outline, placement and clock tree against the base, DRC and
   LVS clean. Open: the same rtl pairing as the base.
 
-Neither revision has reached SIGNOFF PASS, and neither has had a
-``--release`` run or a ``make signoff`` from a clean clone.
+Neither revision has reached SIGNOFF PASS. ``signoff run --release`` on
+the base revision ended SIGNOFF FAIL on rtl alone (``runs/closure-vt.rst``);
+``iommu_eco`` has had no release run, and neither has had a ``make
+signoff`` from a clean clone.

@@ -143,3 +143,13 @@ power                       65.73 mW at TT on the workload
 equiv, gatesim              6 of 6, 22 of 22
 bench, coverage, mutants    15 of 15, 100% lines and branches, pass
 ==========================  =================================================
+
+Release run
+-----------
+
+``signoff run signoff/iommu.toml --release -j 10 --out
+build/signoff/iommu-release`` on the same database, after the whole run
+(29 minutes): **SIGNOFF FAIL**, 28 passed, failed ``rtl``: under the
+release bars an open item fails, and the rtl check's two listed rows (128
+``u_walker.pc_lru`` registers, 4 pointer-cache enables) are the only ones.
+No ``--release`` run was made on ``iommu_eco``.

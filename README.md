@@ -86,8 +86,9 @@ touched nets' estimate spliced into the start's SPEF
 
 Not done: no `make signoff` from a clean clone (it rebuilds everything; by
 this pass's stage times about two and a half hours), so there is no release
-1.0. No `signoff run --release` (nothing may be open) has a recorded result
-at this commit.
+1.0. `signoff run --release` (nothing may be open) on the base revision
+ended SIGNOFF FAIL on rtl alone, 28 checks passed (`runs/closure-vt.rst`);
+none was run on `iommu_eco`.
 
 Both ECO stages route the whole block again from its guides (about 37
 minutes here): routing an ECO incrementally on the routed database did not
