@@ -11,6 +11,52 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
+set counts {}
+
+# Flops of the unpacked arrays in SCAN_ELEMENT_ARRAYS (PATH:N ...) are
+# renamed from bit b to element N-1-b first, as scripts/name_arrays.py does
+# in the copy of the netlist that sign-off reads. Renaming in place keeps the
+# database's order, and so the flow's results.
+set arrays {}
+if {[info exists ::env(SCAN_ELEMENT_ARRAYS)]} {
+  foreach spec $::env(SCAN_ELEMENT_ARRAYS) {
+    if {![regexp {^(.+):([0-9]+)$} $spec -> path size]} {
+      utl::error FLW 902 "Bad array '$spec' in SCAN_ELEMENT_ARRAYS, want PATH:N."
+    }
+    dict set arrays $path $size
+  }
+}
+set renames {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*?)(\\?\[)([0-9]+)(\\?\])(\$.*)$} [$inst getName] -> path open bit close suffix]} {
+    continue
+  }
+  if {![dict exists $arrays $path] || ![string match DFF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set size [dict get $arrays $path]
+  if {$bit >= $size} {
+    utl::error FLW 903 "[$inst getName] lies outside $path of $size elements."
+  }
+  lappend renames [list $inst "$path$open[expr {$size - 1 - $bit}]$close$suffix"]
+  dict incr counts $path
+}
+dict for {path size} $arrays {
+  if {![dict exists $counts $path] || [dict get $counts $path] != $size} {
+    utl::error FLW 904 "$path has [expr {[dict exists $counts $path] ? [dict get $counts $path] : 0}] flops in the database, want $size."
+  }
+}
+set number 0
+foreach entry $renames {
+  [lindex $entry 0] rename "scan_replace_renamed_[incr number]"
+}
+foreach entry $renames {
+  lassign $entry inst name
+  if {![$inst rename $name]} {
+    utl::error FLW 905 "Cannot rename a flop to $name."
+  }
+}
+utl::info FLW 906 "Flops renamed by element: [llength $renames]."
 
 # Synchronizer stages stay plain flops, so that nothing but the crossing
 # drives their first stage.

@@ -32,10 +32,20 @@ ORFS = $(call ORFS_AT,$(FLOW_VARIANT))
 # its own (flow/scan_replace.tcl says why).
 # The stamp keeps a second make from swapping again, which would touch the
 # database and rebuild every later stage.
+# The flops of the unpacked arrays below are named by element: in the
+# database by flow/scan_replace.tcl, and in the copy of Yosys's netlist that
+# sign-off reads (1_2_yosys_named.v) by scripts/name_arrays.py, which says why.
+SYNTH_ELEMENT_ARRAYS = u_walker.pc_lru:128
+SYNTH_NAMED = $(FLOW_RESULTS)/1_2_yosys_named.v
+
 flow-synth:
 	$(ORFS) synth
+	if [ ! -e $(SYNTH_NAMED) ] || [ $(FLOW_RESULTS)/1_2_yosys.v -nt $(SYNTH_NAMED) ]; then \
+	  $(PROJECT_DIR)/scripts/name_arrays.py $(FLOW_RESULTS)/1_2_yosys.v $(SYNTH_NAMED) $(SYNTH_ELEMENT_ARRAYS); \
+	fi
 	if [ ! -e $(FLOW_RESULTS)/1_synth.scan ] || [ $(FLOW_RESULTS)/1_synth.odb -nt $(FLOW_RESULTS)/1_synth.scan ]; then \
-	  SCAN_DB=$(FLOW_RESULTS)/1_synth.odb $(OPENROAD) $(PROJECT_DIR)/flow/scan_replace.tcl && \
+	  SCAN_DB=$(FLOW_RESULTS)/1_synth.odb SCAN_ELEMENT_ARRAYS='$(SYNTH_ELEMENT_ARRAYS)' \
+	    $(OPENROAD) $(PROJECT_DIR)/flow/scan_replace.tcl && \
 	  touch $(FLOW_RESULTS)/1_synth.scan; \
 	fi
 

@@ -8,6 +8,6 @@ patience = 4
 final = "closure/6_final"
 
 [files]
-synth = "build/flow/results/asap7/iommu/base/1_2_yosys.v"
+synth = "build/flow/results/asap7/iommu/base/1_2_yosys_named.v"
 odb = "build/flow/results/asap7/iommu/$final.odb"
 gds = "build/flow/results/asap7/iommu/$final.gds"

@@ -8,10 +8,10 @@ patience = 4
 eco = "eco/6_final"
 start = "closure/6_final"
 
-# The ECO RTL's own synthesis (make eco-synth), before the scan swap, as the
-# base's files.synth is
+# The ECO RTL's own synthesis (make eco-synth), before the scan swap, with
+# the flops of u_walker.pc_lru named by element, as the base's files.synth is
 [files]
-synth = "build/flow/results/asap7/iommu/eco_synth/1_2_yosys.v"
+synth = "build/flow/results/asap7/iommu/eco_synth/1_2_yosys_named.v"
 odb = "build/flow/results/asap7/iommu/$eco.odb"
 gds = "build/flow/results/asap7/iommu/$eco.gds"
 
