@@ -62,6 +62,18 @@ inverted output, so the data inverts at every stage, and a chain of odd
 length shows the loaded pattern inverted at ``scan_out[k]``.
 Synchronizer stages are not scan flops, so no chain ends on one.
 
+The netlist names every register as the RTL does. The one exception that
+synthesis makes is an unpacked register array: with ``--no-implicit-memories``
+it packs ``pc_lru [128]`` (the pointer cache's LRU bits) into a vector whose
+bit 127-s holds set s, and names each flop by its bit. The scan swap
+(``flow/scan_replace.tcl``) therefore renames these flops by set in the
+database, in place so that the cells keep their order, and
+``scripts/name_arrays.py`` writes the same names into the copy of the
+synthesized netlist that sign-off reads (``1_2_yosys_named.v``). The flop
+``u_walker.pc_lru[s]`` then holds set s in both. The arrays are listed in
+``SYNTH_ELEMENT_ARRAYS`` (``mk/flow.mk``); the swap stops when an array has
+another number of flops.
+
 Parameters
 ----------
 
