@@ -90,6 +90,11 @@ CLOSURE_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 CLOSURE_VT_MARGIN ?= 65
 # cells with less hold slack (ps, fast corner) keep their flavour
 CLOSURE_VT_HOLD_MARGIN ?= 40
+# after the route, flops that launch paths with less hold slack (ps, fast
+# corner) go to the next slower flavour where it is drawn alike, unless they
+# have less setup slack than the second figure (eco/hold_swaps.tcl)
+CLOSURE_HOLD_SWAP_MARGIN ?= 5
+CLOSURE_HOLD_SWAP_SETUP_MARGIN ?= 40
 # registers whose launch into an SRAM pin missed hold at FF in sign-off
 # (eco/closure.tcl): they and their clock path to the gate go to RVT
 CLOSURE_HOLD_REGISTERS ?= u_intake.g_skid[1].word[1]
@@ -100,7 +105,8 @@ flow-closure: flow-final
 	$(MAKE) --no-print-directory $(CLOSURE_RESULTS)/5_route.odb
 
 $(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.spef $(PROJECT_DIR)/eco/closure.tcl \
-		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl
+		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl \
+		$(PROJECT_DIR)/eco/hold_swaps.tcl
 	mkdir -p $(CLOSURE_RESULTS)
 	rm -f $(CLOSURE_RESULTS)/5_route.odb
 	CLOSURE_RESULTS=$(CLOSURE_RESULTS) CLOSURE_REPORT=$(CLOSURE_RESULTS)/closure.txt \
@@ -114,6 +120,11 @@ $(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_fi
 	cat $(CLOSURE_RESULTS)/closure.txt
 	grep -q "^after: ordering_loop" $(CLOSURE_RESULTS)/closure.txt
 	test -s $(CLOSURE_RESULTS)/5_route.odb
+	HOLD_SWAP_SPEF=$(CLOSURE_RESULTS)/after.spef HOLD_SWAP_MARGIN=$(CLOSURE_HOLD_SWAP_MARGIN) \
+	HOLD_SWAP_SETUP_MARGIN=$(CLOSURE_HOLD_SWAP_SETUP_MARGIN) HOLD_SWAP_REPORT=$(CLOSURE_RESULTS)/closure.txt \
+	  $(ORFS_CLOSURE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/hold_swaps.tcl RUN_LOG_NAME_STEM=5_5_hold_swaps
+	grep -q "^hold swaps: after: setup violations" $(CLOSURE_RESULTS)/closure.txt || \
+	  { rm -f $(CLOSURE_RESULTS)/5_route.odb; exit 1; }
 
 flow-closure-final: flow-closure
 	$(MAKE) --no-print-directory $(CLOSURE_RESULTS)/6_final.odb
