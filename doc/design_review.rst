@@ -135,11 +135,12 @@ Findings
      - medium
      - Paths through the ORD decision keep 60 ps of setup slack at SS in the
        base revision.
-     - met: +67.3 ps at SS through the ORD decision on the base
-       revision's final database (``scripts/report_timing.tcl`` with
-       ``closure/6_final.spef``, ``runs/closure-vt.rst``), after the closure
-       stage swapped 73 cells on paths under 65 ps to a faster threshold
-       flavour before its route. Earlier figures: +110.9 ps after placement
+     - met: +68.8 ps at SS through the ORD decision on the base
+       revision's final database of release 1.0 (``scripts/report_timing.tcl``
+       with ``closure/6_final.spef``, ``runs/release-1.0.rst``), after the
+       closure stage swapped 84 cells on paths under 65 ps to a faster
+       threshold flavour before its route. Earlier figures: +67.3 ps on the
+       build of ``runs/closure-vt.rst`` (73 swaps); +110.9 ps after placement
        and +86.1 ps after the clock tree (``runs/full-first.rst``); +45.7 ps
        and +34.4 ps on the first two routed passes
        (``runs/signoff-first.rst``, ``runs/signoff-second.rst``); +70.6 ps

@@ -38,10 +38,11 @@ From a clean checkout on a machine with the tools named in the README:
 ================================  ===========================================================
 Command                           Result
 ================================  ===========================================================
-``make flow-final``               the base to GDS, from synthesis (about 3 hours on 14
+``make flow-final``               the base to GDS, from synthesis (about 1 h 20 min on 14
                                   threads, most of it in the detailed router, 26 GB)
-``make flow-closure-final``       the closure ECO on the routed base, routed again, with fill
-                                  and GDS: the base revision (about 2 hours more)
+``make flow-closure-final``       the closure ECO on the routed base, routed again, its
+                                  post-route hold swaps, fill and GDS: the base revision
+                                  (about 1 hour more)
 ``make flow-eco``                 the late change on the base revision's final database
 ``make views``                    both revisions' views, building what is missing first
 ``make signoff``                  the base to GDS, the whole sign-off run and the project's
@@ -88,24 +89,27 @@ Figures and open items
 ----------------------
 
 The figures of the last runs and every open item with its reason stand in
-the README's table and ``signoff/pending``. Both revisions were built from
-commit ``cc2a58f`` on one machine, and each had one whole ``signoff run
---record`` in both modes at SS, TT and FF.
+the README's table and, while any is open, in ``signoff/pending``.
 
-- ``iommu``: ``closure/6_final`` (``runs/closure-vt.rst``), SIGNOFF OPEN with
-  27 checks passed. Setup +59.8 ps and hold +1.8 ps (FF) in sign-off, the
-  ordering loop +67.3 ps at SS (the 60 ps of review finding S5 met), IR drop
-  2.50% at the 24 bump pads, DRC and LVS clean. Open: the rtl check pairs
-  the pointer cache's LRU flops in mirrored order (128 registers and the
-  ways' 4 enables); equiv, gate-level simulation and the bench pass.
-- ``iommu_eco``: ``eco/6_final`` (``runs/eco-route-2.rst``), made from the
-  base revision's database by ``make flow-eco``: 103 cells added, 20
-  removed, 2 swapped, 0.18% of the start's cells; SIGNOFF OPEN with 28 checks
-  passed. Setup +35.0 ps at SS and hold +1.2 ps (FF) in sign-off, frozen
-  ports, pins, outline, placement and clock tree against the base, DRC and
-  LVS clean. Open: the same rtl pairing as the base.
+- ``iommu``: ``closure/6_final``, rebuilt from synthesis in a clean clone
+  from the flow of commit ``05edbf0`` (``runs/release-1.0.rst``), with one
+  whole ``signoff run --release`` in both modes at SS, TT and FF:
+  **SIGNOFF PASS**, 29 checks passed. Setup +50.0 ps at SS, hold +1.1 ps at
+  FF, the ordering loop +68.8 ps at SS (the 60 ps of review finding S5
+  met), IR drop 2.51% at the 24 bump pads, DRC and LVS clean, rtl and equiv
+  pass; 53,828 placed cells. The project's own checks pass on it.
+- ``iommu_eco``: not built again on this base revision. Its last whole run
+  (``runs/eco-route-2.rst``) is of ``eco/6_final`` made by ``make flow-eco``
+  from the earlier base of commit ``cc2a58f``: 103 cells added, 20 removed,
+  2 swapped, 0.18% of the start's cells; SIGNOFF OPEN with 28 checks passed,
+  setup +35.0 ps at SS and hold +1.2 ps (FF) in sign-off, frozen ports,
+  pins, outline, placement and clock tree against that base, DRC and LVS
+  clean, and only rtl open on the flop names that this release mends. It
+  has had no release run. ``make flow-eco`` and ``make views`` build it from
+  the current base; the result has not been run through sign-off, and the
+  [frozen] except list of ``signoff/iommu_eco.toml`` names gates of the
+  earlier base that may differ.
 
-Neither revision has reached SIGNOFF PASS. ``signoff run --release`` on
-the base revision ended SIGNOFF FAIL on rtl alone (``runs/closure-vt.rst``);
-``iommu_eco`` has had no release run, and neither has had a ``make
-signoff`` from a clean clone.
+Every timing figure through an SRAM rests on the placeholders'
+typical-only views. Hold at FF is thin: +1.1 ps on the input ``req_addr[22]``, whose
+budget counts from the registers' mean clock arrival (:doc:`interface`).

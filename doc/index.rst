@@ -11,4 +11,5 @@ SoC, hardened as one flat block in ASAP7.
    interface
    integration
    handoff
+   release
    design_review

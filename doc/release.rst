@@ -1,0 +1,70 @@
+Release 1.0
+===========
+
+This note says what release 1.0 of Larvikite-IOMMU holds, from which commit
+it is built, how far it is signed off, and what it leaves open.
+
+Contents
+--------
+
+==========  ==============================================================
+Revision    State in this release
+==========  ==============================================================
+iommu       the base revision: ``closure/6_final``, rebuilt from synthesis
+            in a clean clone from the flow of commit ``05edbf0``;
+            ``signoff run --release`` ended **SIGNOFF PASS** (29 checks
+            passed), and the project's own checks pass
+iommu_eco   the late change (strictly ordered reads) as a functional ECO:
+            not built again on this release's base; its last whole run
+            (``runs/eco-route-2.rst``, base of commit ``cc2a58f``) ended
+            SIGNOFF OPEN on the flop names alone, and it has had no
+            release run
+==========  ==============================================================
+
+The views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC
+of each mode) are not committed: ``make views`` writes them from the final
+databases (:doc:`handoff`).
+
+Changes since the figures of the previous whole runs
+----------------------------------------------------
+
+- The flops of the pointer cache's LRU array ``u_walker.pc_lru`` are named
+  by set, as in the RTL (``scripts/name_arrays.py``,
+  ``flow/scan_replace.tcl``): synthesis had named them by the bit of the
+  vector that it packs the array into, the mirror order, and the rtl check
+  compared each with its mirror image. The netlist is otherwise unchanged;
+  the rtl check now passes.
+- The closure stage swaps, after its route, the flops that launch paths
+  with less than 5 ps of hold at the fast corner to the next slower
+  threshold flavour where it is drawn alike (``eco/hold_swaps.tcl``): the
+  route from the guides had taken up to 16 ps of hold from short scan links.
+- The rebuild changed the placement from the clock tree on (some step
+  depends on the renamed flops' names), so every layout figure is new
+  (``runs/release-1.0.rst``).
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout runs the flow, the closure stage,
+the whole sign-off run and the project's own checks
+(``runs/release-1.0.rst`` records the run of this release: about 2 hours
+10 minutes of flow on 14 threads, then about 30 minutes of sign-off).
+``make flow-eco`` builds the late change on the base's final database.
+
+Open items and limits
+---------------------
+
+- ``iommu_eco`` has not been built on this release's base or run through
+  sign-off since; its [frozen] except list names gates of the earlier base.
+- ``make signoff`` from the clean clone ended SIGNOFF FAIL on a 1.4 ps hold
+  miss before the post-route hold swaps were added; no second ``make
+  signoff`` was run after them (``runs/release-1.0.rst``).
+- ``runs/signoff.csv`` holds the record of the earlier build; the release
+  run's record check found this build's figures within its bounds.
+- Hold at FF is +1.1 ps, on a port path.
+- Timing through the SRAMs rests on the placeholders' typical-only views;
+  compiled SRAMs must behave as :doc:`integration` assumes.
+- The IR-drop figure holds only for the 24 bump pads that
+  :doc:`integration` lists.
+- The rtl check settles 36 of its 28,117 compare points by 20,000 random
+  cycles rather than by proof (its own note).

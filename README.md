@@ -14,92 +14,98 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 ## Targets and results
 
 Figures come from the base revision's final database `closure/6_final`,
-built from commit `cc2a58f` on this machine: the RTL frozen at `eb8e5d2`,
-the flow from synthesis, and the closure stage (`eco/closure.tcl`) on the
-routed database, routed again to no marker, with fill and GDS
-(`runs/closure-vt.rst`). One whole `signoff run signoff/iommu.toml
---record` ran on it in both modes at SS, TT and FF (22 minutes): **SIGNOFF
-OPEN**, 27 checks passed, only `rtl` open on its listed rows. The figures
-are recorded in `runs/signoff.csv`; the project's own checks ran on the
-same database.
+rebuilt from synthesis in a clean clone: the RTL frozen at `eb8e5d2`, the
+flow of commit `05edbf0`, the closure stage (`eco/closure.tcl`) on the routed
+database, routed again to no marker, its post-route hold swaps
+(`eco/hold_swaps.tcl`), fill and GDS (`runs/release-1.0.rst`). One whole
+`signoff run signoff/iommu.toml --release` ran on it in both modes at SS, TT
+and FF (27 minutes): **SIGNOFF PASS**, 29 checks passed. The project's own
+checks ran on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1,176 ps, setup met with 5% OCV | +59.8 ps (func), +170.9 ps (shift) | sign-off: slack |
-| Fabric clock at SS | 1,250 ps | +79.7 ps | report_timing, closure/6_final |
-| Hold | met at SS, TT and FF | +8.1, +8.0 and +1.8 ps, both modes | sign-off: slack |
-| Clock pulse width | met | +518.5 ps | sign-off: slack |
-| Output budget | met | +70.7 ps at SS | sign-off: slack |
-| Ordering loop reserve (S5) | 60 ps at SS | +67.3 ps | report_timing, closure/6_final |
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +50.0 ps (func), +268.7 ps (shift) | sign-off: slack |
+| Fabric clock at SS | 1,250 ps | +67.2 ps | report_timing, closure/6_final |
+| Hold | met at SS, TT and FF | +14.7, +12.1 and +1.1 ps, both modes | sign-off: slack |
+| Clock pulse width | met | +511.8 ps at SS | sign-off: slack |
+| Output budget | met | +82.8 ps at SS | sign-off: slack |
+| Ordering loop reserve (S5) | 60 ps at SS | +68.8 ps | report_timing, closure/6_final |
 | Slew and capacitance | Liberty's limits | 0 pins over; worst slew 0.283 ns against 0.32 ns | sign-off: electrical |
-| Clock slew | 60 ps at TT | 44.7 ps | sign-off: clocks |
-| Port-register skew | 58.8 ps | 53.6 ps at SS | sign-off: clocks |
+| Clock slew | 60 ps at TT | 47.6 ps | sign-off: clocks |
+| Port-register skew | 58.8 ps | 37.2 ps at SS | sign-off: clocks |
 | Hit throughput | 1 translation per cycle | 1.000 | bench run `workload` |
 | Hit latency | at most 6 cycles | 5 | bench run `workload` |
-| Placed cells | about 48,000 | 53,859 (+12.2%) | check-cells |
+| Placed cells | about 48,000 | 53,828 (+12.1%) | check-cells |
 | SRAM macros | 12 | 12 | check-final-floorplan |
-| SLVT share | at most 25% | 15.2% | check-cells |
-| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 52.1% at start, 53.9% final | check-floorplan |
+| SLVT share | at most 25% | 15.3% | check-cells |
+| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 53.9% final | check-floorplan, check-final-floorplan |
 | Signal layers | M1 to M7, grid on M8 and M9 | signals on M7 and below | check-routing |
-| Routing | no open or short | pass: router converged, no marker, short or open | sign-off: routing |
+| Routing | no open or short | pass: 0 opens, 0 shorts, 0 rule violations | sign-off: routing |
 | LVS | clean | pass | sign-off: lvs |
-| DRC | clean | pass | sign-off: drc |
-| Static IR drop | within 3% per rail | VDD 2.50%, VSS 2.28% at the 24 bump pads | sign-off: ir |
-| Power | no limit given | 65.73 mW at TT on the workload | sign-off: power |
-| RTL match | netlist equals RTL | **open**: 128 registers (`u_walker.pc_lru`) and 4 pointer-cache macro inputs differ, because synthesis names the array's flops in the opposite order to the check; outputs match | sign-off: rtl |
+| DRC | clean | pass (258 rules) | sign-off: drc |
+| Static IR drop | within 3% per rail | VDD 2.51%, VSS 2.13% at the 24 bump pads | sign-off: ir |
+| Power | no limit given | 65.67 mW at TT on the workload | sign-off: power |
+| RTL match | netlist equals RTL | pass, 7 of 7 (36 of 28,117 points by 20,000 random cycles) | sign-off: rtl |
 | Equivalence, gate-level simulation | pass | pass 6 of 6, 22 of 22 | sign-off |
 | Scan | chains by domain, at most about 500 flops | 24 chains, 8,842 flops, shift passes on the final netlist | scan-shift |
 | Reset | control outputs known after reset | passes | fourstate |
-| Mutants | 85% and 70% | pass (both revisions) | sign-off, CI |
-| Coverage | 90% lines and branches | 100% and 100% (both revisions) | sign-off, CI |
+| Mutants | 85% and 70% | 100% and 100% (30 and 20 caught) | sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off |
 
-The late change (`iommu_eco`) on top of it is in `runs/eco-route-2.rst`
-(built from the same commit): SIGNOFF OPEN with 28 checks passed and only
-`rtl` open on the same pairing; setup +35.0 ps at SS, hold +1.2 ps at FF,
-frozen placement and clock tree against the base, 105 cells added or
-swapped (0.18%), all 24 chains shift.
+The late change (`iommu_eco`) was not built again on this base revision.
+Its last figures (`runs/eco-route-2.rst`) come from the earlier build of
+commit `cc2a58f`: SIGNOFF OPEN with 28 checks passed and only `rtl` open on
+the flop names that this release mends; setup +35.0 ps at SS, hold +1.2 ps
+at FF, frozen placement and clock tree against that base, 105 cells added
+or swapped (0.18%), all 24 chains shift.
 
 ## Status
 
-Neither revision is signed off: both whole runs end **SIGNOFF OPEN** on one
-check, `rtl`, whose two rows are listed in `signoff/pending`. There the
-netlist is right (equiv, gate-level simulation and the bench pass), but
-synthesis (`--no-implicit-memories`) packs the unpacked array
-`u_walker.pc_lru[128]` with set s in bit 127-s and names each flop by its
-bit, while the check names them by set, so it pairs mirrored flops; keeping
-the names needs a new synthesis and a rebuild of the base from synthesis.
-Everything else passes in both revisions: timing in both modes at SS, TT
-and FF, electrical, clocks, routing, DRC, LVS, IR drop, equivalence,
-gate-level simulation, bench, coverage and mutants.
+The base revision `iommu` is signed off: `signoff run signoff/iommu.toml
+--release` on `closure/6_final` of the clean-clone rebuild ended **SIGNOFF
+PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not
+applicable), and the project's own checks passed on the same database
+(`make signoff-own`, 10 of 10). Nothing is on the pending list.
 
-Closed in this pass (`runs/closure-vt.rst`): the scan_out slew miss (11
-midpoint repeaters in the closure stage), the ordering-loop reserve of
-review finding S5 (+67.3 ps against 60 ps, by 73 threshold swaps before the
-closure route), and a hold miss at an SRAM pin that the first version of
-those swaps caused (-22.0 ps at FF, mended by launching the register later).
-The late change now meets setup: its term is a kept net of its own in the
-ECO RTL, which the patch ORs in beside the older rule
-(`runs/eco-keep-trial.rst`), and the ECO stage times its edits with the
-touched nets' estimate spliced into the start's SPEF
-(`runs/eco-route-2.rst`). The first routed ECO had missed by 164.5 ps
-(`runs/eco-route.rst`).
+Two changes made this pass (`runs/release-1.0.rst`): the flops of the
+pointer cache's LRU array are named by set, as the RTL names them, which
+closes the rtl check that had stayed open; and the closure stage swaps the
+11 flops that launch its worst post-route hold paths to a slower threshold
+flavour drawn alike (`eco/hold_swaps.tcl`), since the rebuild's route took
+up to 16 ps of hold from short scan links.
 
-Not done: no `make signoff` from a clean clone (it rebuilds everything; by
-this pass's stage times about two and a half hours), so there is no release
-1.0. `signoff run --release` (nothing may be open) on the base revision
-ended SIGNOFF FAIL on rtl alone, 28 checks passed (`runs/closure-vt.rst`);
-none was run on `iommu_eco`.
+`make signoff` from a clean clone (commit `1d2af3c`, its pending rows
+removed by `4ff4bbf` before the sign-off step) built the flow in 2 h 10
+min and ended **SIGNOFF FAIL** on `slack` alone: hold at FF -1.4 ps on 5
+scan links; `rtl` passed. The README had promised SIGNOFF OPEN with rtl
+open; the renamed flops changed placement from the clock tree on. The
+hold swaps above were added for it; the closure stage was then run again
+in the same clone (the same route, marker for marker), and the release
+run above is of that database. No second `make signoff` was run.
 
-Both ECO stages route the whole block again from its guides (about 37
-minutes here): routing an ECO incrementally on the routed database did not
-converge (`runs/closure-eco.rst`).
+`runs/signoff.csv` still holds the record of the earlier build
+(`runs/closure-vt.rst`); the release run's record check found its 17
+figures within their bounds. Hold at FF is thin: +1.1 ps on a port path
+(`req_addr[22]`), whose budget counts from the registers' mean clock
+arrival.
+
+Open: the late change `iommu_eco` was not built again on this base and has
+had no release run; `make flow-eco` builds it from the committed files, but
+the result has not been through sign-off, and its [frozen] except list
+names removed gates of the earlier base. Its last whole run (earlier base)
+ended SIGNOFF OPEN on the flop names alone.
+
+Both closure and ECO stages route the whole block again from its guides
+(about 37 minutes here): routing an ECO incrementally on the routed
+database did not converge (`runs/closure-eco.rst`).
 
 The RTL is frozen at commit `eb8e5d2`. Synthesized with the closure pass's
 settings it gives 49,965 cells. After freeze, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
 message; the ECO revision's RTL sits under the define `IOMMU_STRICT_READS`,
-and `make eco-base-unchanged` shows the base netlist unchanged by it.
-
+and `make eco-base-unchanged` shows the base netlist unchanged by it. The
+flops of the pointer cache's LRU array are named by set after synthesis
+(`scripts/name_arrays.py`, `flow/scan_replace.tcl`); no other name changes.
 
 ## Using the repository
 
@@ -116,7 +122,7 @@ the project builds. The Murphi models need the `rumur` package.
 | `make bench` | the testbench's runs against the reference model, without `signoff` |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make flow-final` | synthesis, floorplan, placement, scan stitching, clock tree, routing, fill and GDS under `build/flow` |
-| `make flow-closure` | the closure ECO on the routed database (`eco/closure.tcl`), a variant of its own; `flow-closure-final` adds fill and GDS and gives the base revision |
+| `make flow-closure` | the closure ECO on the routed database (`eco/closure.tcl`) and its post-route hold swaps (`eco/hold_swaps.tcl`), a variant of its own; `flow-closure-final` adds fill and GDS and gives the base revision |
 | `make flow-eco` | the late change (`iommu_eco`) as a script on the base revision's final database, with fill and GDS; `make eco-targets` checks its frozen targets |
 | `make flow-routed-image`, `flow-congestion-image` | the routed picture and the global router's congestion map |
 
