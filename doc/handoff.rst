@@ -106,9 +106,9 @@ the README's table and, while any is open, in ``signoff/pending``.
   pins, outline, placement and clock tree against that base, DRC and LVS
   clean, and only rtl open on the flop names that this release mends. It
   has had no release run. ``make flow-eco`` and ``make views`` build it from
-  the current base; the result has not been run through sign-off, and the
-  [frozen] except list of ``signoff/iommu_eco.toml`` names gates of the
-  earlier base that may differ.
+  the current base; the result has not been run through sign-off. Its
+  patch computed on the current base equals the earlier one (the same 20
+  removed gates that the [frozen] except list names, ``runs/release-1.0.rst``).
 
 Every timing figure through an SRAM rests on the placeholders'
 typical-only views. Hold at FF is thin: +1.1 ps on the input ``req_addr[22]``, whose

@@ -55,7 +55,8 @@ Open items and limits
 ---------------------
 
 - ``iommu_eco`` has not been built on this release's base or run through
-  sign-off since; its [frozen] except list names gates of the earlier base.
+  sign-off since; only its patch was computed on it, and equals the earlier
+  one.
 - ``make signoff`` from the clean clone ended SIGNOFF FAIL on a 1.4 ps hold
   miss before the post-route hold swaps were added; no second ``make
   signoff`` was run after them (``runs/release-1.0.rst``).

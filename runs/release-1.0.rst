@@ -151,7 +151,12 @@ Not done
 --------
 
 * The late change ``iommu_eco`` was not built again on this base, and has
-  had no release run. ``make flow-eco`` builds it from the committed files;
-  its [frozen] except list names gates that the patch removed from the
-  earlier base, and may need renewing from the new ``eco_patch.txt``.
+  had no release run. ``make flow-eco`` builds it from the committed files.
+  Its patch alone was computed on the new base (``scripts/eco_netlist.tcl``
+  on both databases, then ``scripts/eco_patch.py``, as ``make flow-eco``
+  does): the report equals the earlier one line for line past its two path
+  lines (352 inputs differing before the patch, the same 20 gates removed),
+  so the [frozen] except list of ``signoff/iommu_eco.toml`` still names the
+  gates that the patch removes. The stage's placement, route and timing on
+  the new base were not run.
 * No second ``make signoff`` after the hold swaps were added.

@@ -91,8 +91,9 @@ arrival.
 
 Open: the late change `iommu_eco` was not built again on this base and has
 had no release run; `make flow-eco` builds it from the committed files, but
-the result has not been through sign-off, and its [frozen] except list
-names removed gates of the earlier base. Its last whole run (earlier base)
+the result has not been through sign-off. Only its patch was computed on
+this base: the same 20 removed gates as its [frozen] except list and the
+same report as on the earlier base (`runs/release-1.0.rst`). Its last whole run (earlier base)
 ended SIGNOFF OPEN on the flop names alone.
 
 Both closure and ECO stages route the whole block again from its guides
