@@ -77,8 +77,9 @@ up to 16 ps of hold from short scan links.
 `make signoff` from a clean clone (commit `1d2af3c`, its pending rows
 removed by `4ff4bbf` before the sign-off step) built the flow in 2 h 10
 min and ended **SIGNOFF FAIL** on `slack` alone: hold at FF -1.4 ps on 5
-scan links; `rtl` passed. The README had promised SIGNOFF OPEN with rtl
-open; the renamed flops changed placement from the clock tree on. The
+scan links; `rtl` passed. The figures that this page gave before, from
+the earlier build, were SIGNOFF OPEN with only rtl open; the renamed flops
+changed placement from the clock tree on, and with it hold. The
 hold swaps above were added for it; the closure stage was then run again
 in the same clone (the same route, marker for marker), and the release
 run above is of that database. No second `make signoff` was run.
@@ -93,8 +94,8 @@ Open: the late change `iommu_eco` was not built again on this base and has
 had no release run; `make flow-eco` builds it from the committed files, but
 the result has not been through sign-off. Only its patch was computed on
 this base: the same 20 removed gates as its [frozen] except list and the
-same report as on the earlier base (`runs/release-1.0.rst`). Its last whole run (earlier base)
-ended SIGNOFF OPEN on the flop names alone.
+same report as on the earlier base (`runs/release-1.0.rst`). Its last
+whole run (earlier base) ended SIGNOFF OPEN on the flop names alone.
 
 Both closure and ECO stages route the whole block again from its guides
 (about 37 minutes here): routing an ECO incrementally on the routed
