@@ -151,7 +151,9 @@ Findings
        trial on that database reached +64.7 ps (``runs/loop-vt-trial.rst``).
        The late change costs the loop 37.3 ps on the placed base
        (``runs/eco-keep-trial.rst``), and on the routed ECO revision the loop
-       keeps +35.0 ps at SS, setup met (``runs/eco-route-2.rst``)
+       keeps +42.0 ps at SS on the release base, setup met in sign-off
+       (``runs/release-1.0.rst``; +35.0 ps on the earlier base,
+       ``runs/eco-route-2.rst``)
 
 Strictly ordered reads
 ----------------------
@@ -259,6 +261,7 @@ cases by their number in the model.
        version missed setup by 164.5 ps, with the new term rebuilt behind
        rule 1's reduction (``runs/eco-route.rst``); with the term kept as a
        net of its own it is OR-ed in beside it and setup at SS is +35.0 ps
-       in sign-off (``runs/eco-route-2.rst``); run ``workload`` on
+       in sign-off (``runs/eco-route-2.rst``), and +42.0 ps on the release
+       base, SIGNOFF PASS (``runs/release-1.0.rst``); run ``workload`` on
        ``iommu_eco`` gives 1.000 hits per cycle and a hit latency of 5
        cycles

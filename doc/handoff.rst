@@ -44,6 +44,7 @@ Command                           Result
                                   post-route hold swaps, fill and GDS: the base revision
                                   (about 1 hour more)
 ``make flow-eco``                 the late change on the base revision's final database
+                                  (about 50 minutes)
 ``make views``                    both revisions' views, building what is missing first
 ``make signoff``                  the base to GDS, the whole sign-off run and the project's
                                   own checks
@@ -98,18 +99,18 @@ the README's table and, while any is open, in ``signoff/pending``.
   FF, the ordering loop +68.8 ps at SS (the 60 ps of review finding S5
   met), IR drop 2.51% at the 24 bump pads, DRC and LVS clean, rtl and equiv
   pass; 53,828 placed cells. The project's own checks pass on it.
-- ``iommu_eco``: not built again on this base revision. Its last whole run
-  (``runs/eco-route-2.rst``) is of ``eco/6_final`` made by ``make flow-eco``
-  from the earlier base of commit ``cc2a58f``: 103 cells added, 20 removed,
-  2 swapped, 0.18% of the start's cells; SIGNOFF OPEN with 28 checks passed,
-  setup +35.0 ps at SS and hold +1.2 ps (FF) in sign-off, frozen ports,
-  pins, outline, placement and clock tree against that base, DRC and LVS
-  clean, and only rtl open on the flop names that this release mends. It
-  has had no release run. ``make flow-eco`` and ``make views`` build it from
-  the current base; the result has not been run through sign-off. Its
-  patch computed on the current base equals the earlier one (the same 20
-  removed gates that the [frozen] except list names, ``runs/release-1.0.rst``).
+- ``iommu_eco``: ``eco/6_final``, made by ``make flow-eco`` from the
+  ``closure/6_final`` above in the same clone (``runs/release-1.0.rst``):
+  103 cells added, 20 removed, 1 swapped, none moved, 0.18% of the start's
+  cells; both new flops on existing clock leaves and in existing chains.
+  One whole ``signoff run --release`` in both modes at SS, TT and FF:
+  **SIGNOFF PASS**, 30 checks passed. Setup +42.0 ps at SS, hold +1.3 ps
+  at FF, the ordering loop +42.0 ps at SS, frozen ports, pins, pin order,
+  outline, placement and clock tree against the base, DRC and LVS clean,
+  rtl and equiv pass, IR drop 2.51%. ``make eco-targets`` passes and all 24
+  chains shift on its netlist.
 
 Every timing figure through an SRAM rests on the placeholders'
-typical-only views. Hold at FF is thin: +1.1 ps on the input ``req_addr[22]``, whose
+typical-only views. Hold at FF is thin in both revisions: +1.1 ps (base)
+and +1.3 ps (ECO) on the input ``req_addr[22]``, whose
 budget counts from the registers' mean clock arrival (:doc:`interface`).

@@ -15,10 +15,9 @@ iommu       the base revision: ``closure/6_final``, rebuilt from synthesis
             ``signoff run --release`` ended **SIGNOFF PASS** (29 checks
             passed), and the project's own checks pass
 iommu_eco   the late change (strictly ordered reads) as a functional ECO:
-            not built again on this release's base; its last whole run
-            (``runs/eco-route-2.rst``, base of commit ``cc2a58f``) ended
-            SIGNOFF OPEN on the flop names alone, and it has had no
-            release run
+            ``eco/6_final``, made by ``make flow-eco`` from the base above
+            in the same clone; ``signoff run --release`` ended **SIGNOFF
+            PASS** (30 checks passed), and its own targets pass
 ==========  ==============================================================
 
 The views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the SDC
@@ -49,20 +48,22 @@ Rebuilding
 the whole sign-off run and the project's own checks
 (``runs/release-1.0.rst`` records the run of this release: about 2 hours
 10 minutes of flow on 14 threads, then about 30 minutes of sign-off).
-``make flow-eco`` builds the late change on the base's final database.
+``make flow-eco`` builds the late change on the base's final database
+(47 minutes here, most of it in the detailed router), and ``make views``
+writes both revisions' views.
 
 Open items and limits
 ---------------------
 
-- ``iommu_eco`` has not been built on this release's base or run through
-  sign-off since; only its patch was computed on it, and equals the earlier
-  one.
+- ``runs/signoff.csv`` holds ``iommu_eco``'s record of the earlier base
+  (``runs/eco-route-2.rst``); its release run found the figures within
+  those bounds.
 - ``make signoff`` from the clean clone ended SIGNOFF FAIL on a 1.4 ps hold
   miss before the post-route hold swaps were added; no second ``make
   signoff`` was run after them (``runs/release-1.0.rst``).
 - ``runs/signoff.csv`` holds the record of the earlier build; the release
   run's record check found this build's figures within its bounds.
-- Hold at FF is +1.1 ps, on a port path.
+- Hold at FF is +1.1 ps (base) and +1.3 ps (ECO), on a port path.
 - Timing through the SRAMs rests on the placeholders' typical-only views;
   compiled SRAMs must behave as :doc:`integration` assumes.
 - The IR-drop figure holds only for the 24 bump pads that

@@ -147,16 +147,107 @@ flops), four-state reset, final floorplan (53.9%), cells (53,828 placed,
 +12.1% over 48,000; SLVT 15.3%), routing layers, each with its self-test:
 10 of 10 pass.
 
+The late change on the release base
+-----------------------------------
+
+``make flow-eco`` in the same clean clone (flow of commit ``05edbf0``, the
+ECO files unchanged since ``cc2a58f``; 14 threads) on ``closure/6_final``
+above, 47 minutes to GDS. From the stage's report (``eco.txt``):
+
+* patch: 103 cells added, 2 of them the flops ``u_tlb.cmp_strict`` and
+  ``u_tlb.sel_strict``; the same 20 gates removed as the [frozen] except
+  list names. The flops joined the chains ahead of ``u_tlb.sel_op[94]`` and
+  ``u_tlb.cmp_op[148]`` on their clock leaves, 3.7 and 1.2 um away.
+* placement: new cells at the centre of their pins; no start cell moved; no
+  output net needed a repeater.
+* timing (238 touched nets estimated, the rest from
+  ``closure/6_final.spef``): -20.7 ps before sizing, +38.2 ps after 3 new
+  cells were resized, +42.5 ps after 1 start cell changed to SLVT (17,009
+  cells with less than 40 ps of hold slack at the fast corner kept
+  theirs); retimed: setup +42.5 ps, hold -6.2 ps in the stage's own
+  two-corner view (the port paths that sign-off reads as met, as in the
+  base's closure stage).
+* route: every wire again from the guides; 0 markers.
+
+====================  ===========  ===========
+Router iteration      Markers      Minutes
+====================  ===========  ===========
+0                     16,328       12.1
+1                     1,813        12.9
+2                     898          7.4
+3                     21           3.6
+4 to 6                4, 4, 0      2.2
+====================  ===========  ===========
+
+38.1 minutes of detailed routing, peak 27.6 GB.
+
+Project's own checks on ``eco/6_final``:
+
+* ``make eco-targets``: start cells 58,773, added 103, moved 0, threshold
+  swaps 1 (``_69695_`` AND2x2, RVT to SLVT), removed 20, resized 0; 104
+  cells added, moved or swapped, 0.18% of the start's against 1%; both new
+  flops on existing leaves: ``ECO TARGETS PASS``. Scan shift on
+  ``eco/6_final.v``: ``SCAN PASS 24 chains 8844 flops``.
+  ``make eco-targets-selftest``: the moved cell, the moved clock sink and
+  the resized cell were caught.
+* ``scripts/report_timing.tcl`` with ``eco/6_final.spef``: at SS ordering
+  loop +42.0 ps (the change took 26.8 ps of the base's +68.8), core_clk
+  +60.4 ps, fabric_clk +66.6 ps, hold +12.0 ps (core) and +19.8 ps
+  (fabric); at FF hold -1.4 ps on 2 endpoints, both from the input
+  ``req_addr[22]`` (the flow's SDC counts that port's budget from the ideal
+  clock; sign-off counts it from the registers' mean arrival and reads
+  +1.3 ps).
+* ``make view-files`` for both revisions (``build/views`` and
+  ``build/views/eco``): GDS, LEF, both netlists, SPEF, Liberty at SS, TT
+  and FF (one session a corner) and both SDC files were written.
+
+Release run of the late change
+------------------------------
+
+``signoff run signoff/iommu_eco.toml --release -j 14`` in the clean clone
+on ``eco/6_final`` (23 minutes, rtl the longest at 1,236 s): **SIGNOFF
+PASS**, 30 checks passed; antenna, rebuilt, levels and faults not
+applicable.
+
+==========================  =================================================
+Item                        Figure
+==========================  =================================================
+setup, func                 +42.0 ps SS (``u_missbuf.valid[6]`` to
+                            ``u_missbuf.has_slot[10]/D``), +152.0 ps TT,
+                            +207.4 ps FF
+setup, shift                +173.5 ps SS, +237.2 ps TT, +275.4 ps FF
+hold, both modes            +12.0 ps SS, +9.4 ps TT, +1.3 ps FF (FF:
+                            ``req_addr[22]`` to
+                            ``u_intake.g_skid[0].word[104]/D``)
+output budget (setup)       +83.3 ps at SS (``egr_addr[8]``)
+pulse width                 +512.0 ps at SS
+slew, capacitance           0 pins over at any corner; worst slew 0.283 ns at
+                            SS against 0.32 ns
+clock slew                  47.3 ps at TT against 60 ps
+port-register skew          37.1 ps at SS against 58.8 ps (core_clk)
+frozen                      7 of 7: ports, pins, pin order, outline,
+                            placement and clock tree as the start's; 103
+                            added, 20 removed, 1 resized, 0 moved
+routing                     0 opens, 0 shorts, 0 rule violations;
+                            419,990 um of wire
+DRC, LVS                    pass (258 rules run)
+IR drop                     VDD 2.51%, VSS 2.13% against 3%
+power                       65.68 mW at TT on the workload
+rtl                         7 of 7; 36 of 28,123 compare points rest on
+                            20,000 random cycles
+equiv, gatesim              6 of 6, 24 of 24
+bench, coverage, mutants    16 of 16 (12 runs, ``strict`` among them),
+                            100% lines and branches, 30 of 30 and 20 of 20
+record                      17 of 17 within the bounds of the
+                            ``iommu_eco`` rows of ``runs/signoff.csv``
+                            (the record of ``runs/eco-route-2.rst``)
+==========================  =================================================
+
 Not done
 --------
 
-* The late change ``iommu_eco`` was not built again on this base, and has
-  had no release run. ``make flow-eco`` builds it from the committed files.
-  Its patch alone was computed on the new base (``scripts/eco_netlist.tcl``
-  on both databases, then ``scripts/eco_patch.py``, as ``make flow-eco``
-  does): the report equals the earlier one line for line past its two path
-  lines (352 inputs differing before the patch, the same 20 gates removed),
-  so the [frozen] except list of ``signoff/iommu_eco.toml`` still names the
-  gates that the patch removes. The stage's placement, route and timing on
-  the new base were not run.
-* No second ``make signoff`` after the hold swaps were added.
+* No second ``make signoff`` after the hold swaps were added, at the time
+  of the runs above.
+* ``runs/signoff.csv`` was not renewed by these runs: ``--release`` with
+  ``--record`` is refused, so both configurations' rows are still those of
+  the earlier builds.

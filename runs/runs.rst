@@ -63,6 +63,9 @@ eco-route-2         6_final      12       +35.0 / 0 ps        +80.1 ps     +7.6 
 release-1.0         6_final      12       +50.0 / 0 ps        +67.2 ps     +14.7 ps      0         0      base revision,
                                           (sign-off)                                                      53,828 cells,
                                                                                                           SIGNOFF PASS
+release-1.0 eco     6_final      12       +42.0 / 0 ps        +66.6 ps     +12.0 ps      0         0      iommu_eco, 104
+                                          (sign-off)                                                      cells changed,
+                                                                                                          SIGNOFF PASS
 ==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -76,8 +79,8 @@ own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
 ``eco-keep-trial.rst``, ``closure-vt.rst``, ``eco-route-2.rst`` and
 ``release-1.0.rst`` (their
 6_final rows give sign-off's setup at SS and the own script's fabric
-figure; hold is sign-off's at SS for closure-vt and release-1.0 and the own
-script's at SS for eco-route-2). The ``6_final`` row is timed
+figure; hold is sign-off's at SS for closure-vt and both release-1.0 rows and
+the own script's at SS for eco-route-2). The ``6_final`` row is timed
 with the flow's extraction (OpenRCX), not placement parasitics; its hold
 figure is at SS (FF: -256.1 ps). The ``signoff-second`` row is timed the
 same way (FF hold: -334.4 ps), and so are ``route-channel`` (FF hold:

@@ -52,16 +52,27 @@ checks ran on the same database.
 | Mutants | 85% and 70% | 100% and 100% (30 and 20 caught) | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 
-The late change (`iommu_eco`) was not built again on this base revision.
-Its last figures (`runs/eco-route-2.rst`) come from the earlier build of
-commit `cc2a58f`: SIGNOFF OPEN with 28 checks passed and only `rtl` open on
-the flop names that this release mends; setup +35.0 ps at SS, hold +1.2 ps
-at FF, frozen placement and clock tree against that base, 105 cells added
-or swapped (0.18%), all 24 chains shift.
+The late change (`iommu_eco`, strictly ordered reads) was built by `make
+flow-eco` on that database in the same clone and signed off the same way:
+`signoff run signoff/iommu_eco.toml --release` ended **SIGNOFF PASS**, 30
+checks passed (`runs/release-1.0.rst`).
+
+| Target (iommu_eco) | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +42.0 ps (func), +173.5 ps (shift) | sign-off: slack |
+| Hold | met at SS, TT and FF | +12.0, +9.4 and +1.3 ps, both modes | sign-off: slack |
+| Ordering loop at SS | met | +42.0 ps (the change took 26.8 ps of the base's reserve) | report_timing, eco/6_final |
+| Frozen against the base | ports, pins, outline, placement, clock tree | all kept; 103 cells added, 20 removed, 1 swapped, 0 moved | sign-off: frozen |
+| Cells added, moved or swapped | at most 1% of the base's | 104 (0.18%) | eco-targets |
+| Scan | chains still shift | 24 chains, 8,844 flops | eco-targets |
+| Routing, DRC, LVS | clean | pass | sign-off |
+| Static IR drop | within 3% per rail | VDD 2.51%, VSS 2.13% | sign-off: ir |
+| RTL match, equivalence | pass | 7 of 7, 6 of 6 | sign-off |
+| Mutants, coverage | 85% and 70%; 90% | 100% and 100%; 100% and 100% | sign-off |
 
 ## Status
 
-The base revision `iommu` is signed off: `signoff run signoff/iommu.toml
+Both revisions are signed off. The base revision `iommu`: `signoff run signoff/iommu.toml
 --release` on `closure/6_final` of the clean-clone rebuild ended **SIGNOFF
 PASS**, 29 checks passed (frozen, antenna, rebuilt, levels and faults not
 applicable), and the project's own checks passed on the same database
@@ -90,12 +101,14 @@ figures within their bounds. Hold at FF is thin: +1.1 ps on a port path
 (`req_addr[22]`), whose budget counts from the registers' mean clock
 arrival.
 
-Open: the late change `iommu_eco` was not built again on this base and has
-had no release run; `make flow-eco` builds it from the committed files, but
-the result has not been through sign-off. Only its patch was computed on
-this base: the same 20 removed gates as its [frozen] except list and the
-same report as on the earlier base (`runs/release-1.0.rst`). Its last
-whole run (earlier base) ended SIGNOFF OPEN on the flop names alone.
+The late change `iommu_eco` is signed off too: `make flow-eco` on that
+`closure/6_final`, then `signoff run signoff/iommu_eco.toml --release`:
+**SIGNOFF PASS**, 30 checks passed (setup +42.0 ps at SS, hold +1.3 ps at
+FF, placement and clock tree frozen but for the listed cells); its own
+targets pass (`make eco-targets`, 0.18% of cells changed, 24 chains
+shift). Its record rows in `runs/signoff.csv` are still those of the
+earlier base (`runs/eco-route-2.rst`); the release run found its figures
+within their bounds.
 
 Both closure and ECO stages route the whole block again from its guides
 (about 37 minutes here): routing an ECO incrementally on the routed
