@@ -95,24 +95,24 @@ whose instance was named ``cell``, a SystemVerilog keyword;
 Worst path of each group on closure/6_final (``scripts/report_timing.tcl``,
 functional mode, ``closure/6_final.spef``; setup at SS, hold at FF):
 
-================  ==========================================================  ========
-Group             Worst path                                                  Slack
-================  ==========================================================  ========
-ordering_loop     SS setup: ``u_data_fifo.r_bin[1]`` to ``u_missbuf.state[42]``  +67.3 ps
-ordering_loop     FF hold: ``u_missbuf.entry_stash[72]`` to ``entry_stash[32]``   +7.8 ps
-sram_read         SS setup: ``u_window.u_desc_lo.u_macro`` to ``u_tlb.cmp[158]``  +94.6 ps
-sram_read         FF hold: ``u_walker.u_pc_way0.u_macro`` to ``g_slot[2].pointer_q[26]``  +183.7 ps
-egr_ready         SS setup: ``egr_ready`` to ``u_egress.valid``                  +78.8 ps
-egr_ready         FF hold: ``egr_ready`` to ``u_egress.read_ptr[0]``             +25.5 ps
-hold_fanout       SS setup: ``u_tlb.hold`` to ``u_tlb.cmp[71]``                  +145.3 ps
-hold_fanout       FF hold: ``u_tlb.hold`` to ``u_tlb.cmp[58]``                   +83.9 ps
-crossing          SS setup: ``u_data_fifo.g_word[0].word[66]`` to ``u_walker.fill_set[0]``  +277.0 ps
-crossing          FF hold: ``u_addr_fifo.g_word[7].word[40]`` to ``g_word[5].word[40]``  +10.1 ps
-core_clk          SS setup: ``u_intake.read_ptr`` to ``u_tlb.u_way3.u_macro``     +59.8 ps
-core_clk          FF hold: ``u_walker.g_slot[7].result_q[28]`` to ``g_slot[3].result_q[28]/SI``  +1.8 ps
-fabric_clk        SS setup: ``walk_rid[1]`` to ``u_walk_bridge.rready``          +79.7 ps
-fabric_clk        FF hold: ``walk_rdata[48]`` to ``u_data_fifo.g_word[0].word[50]``  +3.6 ps
-================  ==========================================================  ========
+================  =============================================================================  ========
+Group             Worst path                                                                     Slack
+================  =============================================================================  ========
+ordering_loop     SS setup: ``u_data_fifo.r_bin[1]`` to ``u_missbuf.state[42]``                     +67.3 ps
+ordering_loop     FF hold: ``u_missbuf.entry_stash[72]`` to ``entry_stash[32]``                      +7.8 ps
+sram_read         SS setup: ``u_window.u_desc_lo.u_macro`` to ``u_tlb.cmp[158]``                     +94.6 ps
+sram_read         FF hold: ``u_walker.u_pc_way0.u_macro`` to ``g_slot[2].pointer_q[26]``                     +183.7 ps
+egr_ready         SS setup: ``egr_ready`` to ``u_egress.valid``                                     +78.8 ps
+egr_ready         FF hold: ``egr_ready`` to ``u_egress.read_ptr[0]``                                +25.5 ps
+hold_fanout       SS setup: ``u_tlb.hold`` to ``u_tlb.cmp[71]``                                     +145.3 ps
+hold_fanout       FF hold: ``u_tlb.hold`` to ``u_tlb.cmp[58]``                                      +83.9 ps
+crossing          SS setup: ``u_data_fifo.g_word[0].word[66]`` to ``u_walker.fill_set[0]``                     +277.0 ps
+crossing          FF hold: ``u_addr_fifo.g_word[7].word[40]`` to ``g_word[5].word[40]``                     +10.1 ps
+core_clk          SS setup: ``u_intake.read_ptr`` to ``u_tlb.u_way3.u_macro``                        +59.8 ps
+core_clk          FF hold: ``u_walker.g_slot[7].result_q[28]`` to ``g_slot[3].result_q[28]/SI``                     +1.8 ps
+fabric_clk        SS setup: ``walk_rid[1]`` to ``u_walk_bridge.rready``                             +79.7 ps
+fabric_clk        FF hold: ``walk_rdata[48]`` to ``u_data_fifo.g_word[0].word[50]``                     +3.6 ps
+================  =============================================================================  ========
 
 Whole sign-off run
 ------------------

@@ -19,15 +19,15 @@ placement parasitics and ideal clocks. Inputs: ``base/3_place.odb``
 rebuilt from the committed flow on this machine (14 threads), the ECO RTL
 of each variant.
 
-====================================  ==========================================  =====  =======  =============
-Variant                               Point in the start netlist                  Cells  Removed  ordering_loop
-====================================  ==========================================  =====  =======  =============
-start (no change)                     none                                        0      0        +88.8 ps
-earlier RTL, no kept net              ``_14173_`` takes not ECO net ``_14208_``   88     33       +15.0 ps
-``strict_rule`` kept (landed)         ``_14173_`` takes itself or ``strict_rule`` 103    20       +51.5 ps
-``strict_rule`` and the 16 operand    ``_14173_`` takes itself or not ECO net     99     32       +31.0 ps
+====================================  ===========================================  =====  =======  =============
+Variant                               Point in the start netlist                   Cells  Removed  ordering_loop
+====================================  ===========================================  =====  =======  =============
+start (no change)                     none                                         0      0        +88.8 ps
+earlier RTL, no kept net              ``_14173_`` takes not ECO net ``_14208_``    88     33       +15.0 ps
+``strict_rule`` kept (landed)         ``_14173_`` takes itself or ``strict_rule``  103    20       +51.5 ps
+``strict_rule`` and the 16 operand    ``_14173_`` takes itself or not ECO net      99     32       +31.0 ps
 ANDs kept (not kept)                  ``_15287_``
-====================================  ==========================================  =====  =======  =============
+====================================  ===========================================  =====  =======  =============
 
 The kept net halves the change's cost in the loop: 37.3 ps instead of
 73.8 ps. The worst path of the landed variant now runs from

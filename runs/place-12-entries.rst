@@ -9,20 +9,20 @@ through synthesis, scan-flop swap, floorplan, global placement with
 ``repair_design`` and detailed placement. Timing is at SS in the functional
 mode with placement parasitics and ideal clocks (``scripts/report_timing.tcl``).
 
-=============================  =========================  =========================
-Figure                         16 entries (first run)     12 entries (this run)
-=============================  =========================  =========================
-synthesized cells              54,505                     50,271
-placed cells (taps aside)      53,266                     49,403
-tap cells                      4,970                      4,914
-flops / scan flops             9,623 / 9,579              8,908 / 8,864
-core_clk setup WNS / TNS       -18.5 ps / -2,214 ps       -26.1 ps / -1,814 ps
-core_clk hold WNS              +19.1 ps                   +15.9 ps
-fabric_clk setup / hold WNS    +78.5 ps / +22.3 ps        +60.8 ps / +22.2 ps
-SLVT share                     11.6 %                     10.5 %
-die                                                       269.67 x 134.83 um
-utilization (cells and macros)                            53 %
-=============================  =========================  =========================
+==============================  =========================  =========================
+Figure                          16 entries (first run)     12 entries (this run)
+==============================  =========================  =========================
+synthesized cells               54,505                     50,271
+placed cells (taps aside)       53,266                     49,403
+tap cells                       4,970                      4,914
+flops / scan flops              9,623 / 9,579              8,908 / 8,864
+core_clk setup WNS / TNS        -18.5 ps / -2,214 ps       -26.1 ps / -1,814 ps
+core_clk hold WNS               +19.1 ps                   +15.9 ps
+fabric_clk setup / hold WNS     +78.5 ps / +22.3 ps        +60.8 ps / +22.2 ps
+SLVT share                      11.6 %                     10.5 %
+die                                                        269.67 x 134.83 um
+utilization (cells and macros)                             53 %
+==============================  =========================  =========================
 
 Worst setup slack by group at 12 entries:
 

@@ -1,72 +1,72 @@
 Runs
 ====
 
-==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
-Run                 Stage        Entries  core_clk WNS / TNS  fabric WNS   Hold WNS      Overflow  DRC    Cells / area
-==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
-place-16 (failed)   3_5 dp       16       not reached         not reached  not reached   n/a       n/a    DPL-0033 on taps
-place-16            3_place      16       -18.5 / -2,214 ps   +78.5 ps     +19.1 ps      n/a       n/a    53,266 cells
-place-12 scratch    3_place      12       -33.9 / -5,893 ps   +69.6 ps     +10.6 ps      n/a       n/a    48,127 cells, no
-                                                                                                          scan swap
-place-12 (CI)       3_place      12       -26.1 / -1,814 ps   +60.8 ps     +15.9 ps      n/a       n/a    49,403 cells,
-                                                                                                          17,880 um2 (53%)
-scan-stitch         3_place      12       -167.6 / -229,559   +64.9 ps     +23.8 ps      n/a       n/a    chains stitched
-(stopped)                                 ps                                                              before placement
-cts-first           4_1 tree,    12       -70.1 / -36,725 ps  +28.7 ps     -102.2 ps     n/a       n/a    tree before repair
+==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
+Run                 Stage        Entries  core_clk WNS / TNS   fabric WNS   Hold WNS      Overflow  DRC     Cells / area
+==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
+place-16 (failed)   3_5 dp       16       not reached          not reached  not reached   n/a       n/a     DPL-0033 on taps
+place-16            3_place      16       -18.5 / -2,214 ps    +78.5 ps     +19.1 ps      n/a       n/a     53,266 cells
+place-12 scratch    3_place      12       -33.9 / -5,893 ps    +69.6 ps     +10.6 ps      n/a       n/a     48,127 cells, no
+                                                                                                            scan swap
+place-12 (CI)       3_place      12       -26.1 / -1,814 ps    +60.8 ps     +15.9 ps      n/a       n/a     49,403 cells,
+                                                                                                            17,880 um2 (53%)
+scan-stitch         3_place      12       -167.6 / -229,559    +64.9 ps     +23.8 ps      n/a       n/a     chains stitched
+(stopped)                                 ps                                                                before placement
+cts-first           4_1 tree,    12       -70.1 / -36,725 ps   +28.7 ps     -102.2 ps     n/a       n/a     tree before repair
 (stopped)           no repair
-full-first          3_place      12       +40.2 / 0 ps        +69.0 ps     -3.3 ps       n/a       n/a    48,184 cells
-full-first          4_cts        12       +30.3 / 0 ps        +37.8 ps     +18.9 ps      n/a       n/a    52,182 cells
-full-first          5_1 grt      12       -261.6 / -3,523 ps  +37.8 ps     +26.6 ps      0         n/a    52,619 cells
-full-first          5_2 route    12       not timed           not timed    not timed     0         31994  first iteration,
-(stopped)                                                                                                 stopped in the next
-full-first          5_1 grt, no  12       +30.3 / 0 ps        +37.8 ps     +18.9 ps      0         n/a    52,619 cells
+full-first          3_place      12       +40.2 / 0 ps         +69.0 ps     -3.3 ps       n/a       n/a     48,184 cells
+full-first          4_cts        12       +30.3 / 0 ps         +37.8 ps     +18.9 ps      n/a       n/a     52,182 cells
+full-first          5_1 grt      12       -261.6 / -3,523 ps   +37.8 ps     +26.6 ps      0         n/a     52,619 cells
+full-first          5_2 route    12       not timed            not timed    not timed     0         31994   first iteration,
+(stopped)                                                                                                   stopped in the next
+full-first          5_1 grt, no  12       +30.3 / 0 ps         +37.8 ps     +18.9 ps      0         n/a     52,619 cells
                     repair
-full-first          5_2 route    12       not timed           not timed    not timed     0         32016  first iteration,
-(stopped)                                                                                                 stopped in the next
-signoff-first       5_1 grt      12       not timed           not timed    not timed     0         n/a    trunks at minimum
-                                                                                                          width, M2/M3 0.50/0.40
-signoff-first       6_final      12       -161.3 / -938.5 ps  +45.8 ps     -249.1 ps     0         3200   52,182 cells, two
-                                          (extracted)                                                     router iterations
-signoff-second      6_final      12       -163.4 / -1,759.1   +45.3 ps     -346.4 ps     0         3152   52,195 cells, scan
-                                          ps (extracted)                                                  port buffers
-gap trial           5_1 grt      12       -38.4 / -1,211.5    not read     -31.9 ps      0         n/a    10.8 um channel
-                    estimate              ps (GRT RC)                      (GRT RC)                       between stacked
-                                                                                                          SRAMs
-route-channel       6_final      12       -17.4 / -172.4 ps   +60.0 ps     +0.3 ps       0         3294   10.8 um channel,
-                                          (extracted)                                                     flow of fa09078
-closure-pass        3_place      12       +29.7 / 0 ps        +64.5 ps     +9.2 ps       n/a       n/a    54,312 cells, flow
-                                                                                                          of c1a16c4
-closure-pass        5_1 grt      12       not timed           not timed    not timed     0         n/a    522,968 um
-closure-pass        route        12       not timed           not timed    not timed     0         n/a    killed by the OOM
-(stopped)           iteration 1                                                                           handler, 24.4 GB
-closure-pass        6_final      12       -12.7 / -19.7 ps    +40.0 ps     +3.9 ps       0         0      converged in 8
-                                          (extracted)                                                     iterations
-closure ECO         5_route      12       not reached         not reached  not reached   0         686789 whole block rerouted
-(stopped)           repair                                                                                from guides
-closure-eco         5_route      12       not reached         not reached  not reached   0         1791   incremental, 3
-(stopped)           sweep 0                                                                               sweeps scheduled
-closure-eco         5_route      12       not reached         not reached  not reached   0         1579   M1, M2 spacing
-(stopped)           repair 1                                                                              kept
-closure-eco         6_final      12       -11.8 / -18.3 ps    +44.4 ps     +13.1 ps      0         0      whole reroute, 5
-                                          (extracted)                                                     iterations
-eco-route           6_final      12       -164.5 ps (sign-off  not read     +14.0 ps      0         0      iommu_eco, 53,908
-(iommu_eco)                               SS, 516 endpoints)               (sign-off)                     placed cells
-loop-vt-trial       6_final,     12       +60.7 / 0 ps        +65.5 ps     +13.1 ps      n/a       n/a    49 threshold swaps,
-(not written)       swaps                 (extracted)                                                     no wire changed
-eco-keep-trial      3_place      12       +29.7 / 0 ps        +64.5 ps     +9.2 ps       n/a       n/a    iommu_eco on the
-                                                                                                          placed base, loop
-                                                                                                          +51.5 ps
-closure-vt          6_final      12       +59.8 / 0 ps        +79.7 ps     +8.1 ps       0         0      base revision,
-                                          (sign-off)                                                      53,859 cells
-eco-route-2         6_final      12       +35.0 / 0 ps        +80.1 ps     +7.6 ps       0         0      iommu_eco, 105
-                                          (sign-off)                                                      cells changed
-release-1.0         6_final      12       +50.0 / 0 ps        +67.2 ps     +14.7 ps      0         0      base revision,
-                                          (sign-off)                                                      53,828 cells,
-                                                                                                          SIGNOFF PASS
-release-1.0 eco     6_final      12       +42.0 / 0 ps        +66.6 ps     +12.0 ps      0         0      iommu_eco, 104
-                                          (sign-off)                                                      cells changed,
-                                                                                                          SIGNOFF PASS
-==================  ===========  =======  ==================  ===========  ============  ========  =====  ==================
+full-first          5_2 route    12       not timed            not timed    not timed     0         32016   first iteration,
+(stopped)                                                                                                   stopped in the next
+signoff-first       5_1 grt      12       not timed            not timed    not timed     0         n/a     trunks at minimum
+                                                                                                            width, M2/M3 0.50/0.40
+signoff-first       6_final      12       -161.3 / -938.5 ps   +45.8 ps     -249.1 ps     0         3200    52,182 cells, two
+                                          (extracted)                                                       router iterations
+signoff-second      6_final      12       -163.4 / -1,759.1    +45.3 ps     -346.4 ps     0         3152    52,195 cells, scan
+                                          ps (extracted)                                                    port buffers
+gap trial           5_1 grt      12       -38.4 / -1,211.5     not read     -31.9 ps      0         n/a     10.8 um channel
+                    estimate              ps (GRT RC)                       (GRT RC)                        between stacked
+                                                                                                            SRAMs
+route-channel       6_final      12       -17.4 / -172.4 ps    +60.0 ps     +0.3 ps       0         3294    10.8 um channel,
+                                          (extracted)                                                       flow of fa09078
+closure-pass        3_place      12       +29.7 / 0 ps         +64.5 ps     +9.2 ps       n/a       n/a     54,312 cells, flow
+                                                                                                            of c1a16c4
+closure-pass        5_1 grt      12       not timed            not timed    not timed     0         n/a     522,968 um
+closure-pass        route        12       not timed            not timed    not timed     0         n/a     killed by the OOM
+(stopped)           iteration 1                                                                             handler, 24.4 GB
+closure-pass        6_final      12       -12.7 / -19.7 ps     +40.0 ps     +3.9 ps       0         0       converged in 8
+                                          (extracted)                                                       iterations
+closure ECO         5_route      12       not reached          not reached  not reached   0         686789  whole block rerouted
+(stopped)           repair                                                                                  from guides
+closure-eco         5_route      12       not reached          not reached  not reached   0         1791    incremental, 3
+(stopped)           sweep 0                                                                                 sweeps scheduled
+closure-eco         5_route      12       not reached          not reached  not reached   0         1579    M1, M2 spacing
+(stopped)           repair 1                                                                                kept
+closure-eco         6_final      12       -11.8 / -18.3 ps     +44.4 ps     +13.1 ps      0         0       whole reroute, 5
+                                          (extracted)                                                       iterations
+eco-route           6_final      12       -164.5 ps (sign-off   not read     +14.0 ps      0         0       iommu_eco, 53,908
+(iommu_eco)                               SS, 516 endpoints)                (sign-off)                      placed cells
+loop-vt-trial       6_final,     12       +60.7 / 0 ps         +65.5 ps     +13.1 ps      n/a       n/a     49 threshold swaps,
+(not written)       swaps                 (extracted)                                                       no wire changed
+eco-keep-trial      3_place      12       +29.7 / 0 ps         +64.5 ps     +9.2 ps       n/a       n/a     iommu_eco on the
+                                                                                                            placed base, loop
+                                                                                                            +51.5 ps
+closure-vt          6_final      12       +59.8 / 0 ps         +79.7 ps     +8.1 ps       0         0       base revision,
+                                          (sign-off)                                                        53,859 cells
+eco-route-2         6_final      12       +35.0 / 0 ps         +80.1 ps     +7.6 ps       0         0       iommu_eco, 105
+                                          (sign-off)                                                        cells changed
+release-1.0         6_final      12       +50.0 / 0 ps         +67.2 ps     +14.7 ps      0         0       base revision,
+                                          (sign-off)                                                        53,828 cells,
+                                                                                                            SIGNOFF PASS
+release-1.0 eco     6_final      12       +42.0 / 0 ps         +66.6 ps     +12.0 ps      0         0       iommu_eco, 104
+                                          (sign-off)                                                        cells changed,
+                                                                                                            SIGNOFF PASS
+==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
 ``scripts/report_timing.tcl``: with ideal clocks up to placement and
