@@ -42,7 +42,7 @@ Command                           Result
                                   threads, most of it in the detailed router, 26 GB)
 ``make flow-closure-final``       the closure ECO on the routed base, routed again, its
                                   post-route hold swaps, fill and GDS: the base revision
-                                  (about 1 hour more)
+                                  (about 45 minutes more)
 ``make flow-eco``                 the late change on the base revision's final database
                                   (about 50 minutes)
 ``make views``                    both revisions' views, building what is missing first
@@ -99,6 +99,9 @@ the README's table and, while any is open, in ``signoff/pending``.
   FF, the ordering loop +68.8 ps at SS (the 60 ps of review finding S5
   met), IR drop 2.51% at the 24 bump pads, DRC and LVS clean, rtl and equiv
   pass; 53,828 placed cells. The project's own checks pass on it.
+  ``make signoff`` from a second clean clone (commit ``8da9075``) rebuilt
+  the same database (the same netlist, and the same DEF apart from its
+  header) and ended SIGNOFF PASS with all 12 steps passing.
 - ``iommu_eco``: ``eco/6_final``, made by ``make flow-eco`` from the
   ``closure/6_final`` above in the same clone (``runs/release-1.0.rst``):
   103 cells added, 20 removed, 1 swapped, none moved, 0.18% of the start's

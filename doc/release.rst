@@ -46,8 +46,12 @@ Rebuilding
 
 ``make signoff`` from a clean checkout runs the flow, the closure stage,
 the whole sign-off run and the project's own checks
-(``runs/release-1.0.rst`` records the run of this release: about 2 hours
-10 minutes of flow on 14 threads, then about 30 minutes of sign-off).
+(``runs/release-1.0.rst`` records the runs of this release: 1 hour 52
+minutes to 2 hours 10 minutes of flow on 14 threads, then about 28 minutes
+of sign-off). From a clean clone of ``8da9075`` it ended **SIGNOFF PASS**,
+all 12 steps passing, and rebuilt the released database: the same netlist,
+and the same DEF apart from its header. A first one, run before the
+post-route hold swaps were added, ended SIGNOFF FAIL on a 1.4 ps hold miss.
 ``make flow-eco`` builds the late change on the base's final database
 (47 minutes here, most of it in the detailed router), and ``make views``
 writes both revisions' views.
@@ -55,15 +59,12 @@ writes both revisions' views.
 Open items and limits
 ---------------------
 
-- ``runs/signoff.csv`` holds ``iommu_eco``'s record of the earlier base
-  (``runs/eco-route-2.rst``); its release run found the figures within
-  those bounds.
-- ``make signoff`` from the clean clone ended SIGNOFF FAIL on a 1.4 ps hold
-  miss before the post-route hold swaps were added; no second ``make
-  signoff`` was run after them (``runs/release-1.0.rst``).
-- ``runs/signoff.csv`` holds the record of the earlier build; the release
-  run's record check found this build's figures within its bounds.
-- Hold at FF is +1.1 ps (base) and +1.3 ps (ECO), on a port path.
+- ``runs/signoff.csv`` holds both revisions' records from this release's
+  builds; the release runs themselves compared with the earlier records,
+  since ``--release`` with ``--record`` is refused.
+- Hold at FF is +1.1 ps (base) and +1.3 ps (ECO), on a port path; the
+  project's own timing script reads that path 2 to 3 ps worse, for a reason
+  not looked into.
 - Timing through the SRAMs rests on the placeholders' typical-only views;
   compiled SRAMs must behave as :doc:`integration` assumes.
 - The IR-drop figure holds only for the 24 bump pads that

@@ -194,9 +194,11 @@ Project's own checks on ``eco/6_final``:
   loop +42.0 ps (the change took 26.8 ps of the base's +68.8), core_clk
   +60.4 ps, fabric_clk +66.6 ps, hold +12.0 ps (core) and +19.8 ps
   (fabric); at FF hold -1.4 ps on 2 endpoints, both from the input
-  ``req_addr[22]`` (the flow's SDC counts that port's budget from the ideal
-  clock; sign-off counts it from the registers' mean arrival and reads
-  +1.3 ps).
+  ``req_addr[22]``, where sign-off reads +1.3 ps. The same script at FF on
+  the base's ``closure/6_final`` reads -0.8 ps on the same path, 1
+  endpoint, where sign-off reads +1.1 ps. The script also counts port
+  budgets from the registers' mean arrival; why it reads this path 2 to 3
+  ps worse than sign-off was not looked into.
 * ``make view-files`` for both revisions (``build/views`` and
   ``build/views/eco``): GDS, LEF, both netlists, SPEF, Liberty at SS, TT
   and FF (one session a corner) and both SDC files were written.
@@ -243,11 +245,56 @@ record                      17 of 17 within the bounds of the
                             (the record of ``runs/eco-route-2.rst``)
 ==========================  =================================================
 
+Second clean-clone ``make signoff``, after the hold swaps
+--------------------------------------------------------
+
+``git clone`` of commit ``8da9075`` (the flow of ``05edbf0``; later commits
+changed records only) into an empty folder, ``build`` a link to an empty
+folder, then ``make signoff SIGNOFF_FLAGS=--record`` (14 threads for the
+flow, 8 for sign-off):
+
+====================================  ======  =========
+Step                                  Result  Seconds
+====================================  ======  =========
+flow-closure-final                    pass    6,735
+signoff-full                          pass    1,652
+scan-shift, with its self-test        pass    36, 67
+fourstate, with its self-test         pass    0, 1
+check-final-floorplan, self-test      pass    48, 47
+check-cells, self-test                pass    2, 1
+check-routing, self-test              pass    10, 10
+====================================  ======  =========
+
+``SIGNOFF PASS iommu: 28 passed``; frozen, antenna, rebuilt, levels, faults
+and record not applicable (a recording run writes the record and does not
+compare it). 12 steps passed, 0 failed.
+
+The rebuild repeated the first clean clone's: base route 16,090, 1,762,
+935, 31, 2, 2 and 0 markers; the closure stage's report line for line
+(setup +58.0 ps, ordering loop +68.8 ps, hold -6.2 ps on 32 endpoints in
+its own view), the same 11 hold swaps; ``closure/6_final.v`` and
+``6_final.def`` (its header aside) are byte for byte those of the release
+build above (compared with ``md5sum``). Sign-off's figures equal the release run's: setup +50.0 ps at
+SS, hold +14.7, +12.1 and +1.1 ps at SS, TT and FF, IR drop 2.51%, 65.67
+mW, 53,828 placed cells, SLVT 15.3%. The README's figures and status
+stand as they were written from the release run.
+
+The run renewed the base's rows of ``runs/signoff.csv`` (setup
+0.049999 ns, hold 0.001124 ns, 65.6738 mW, 418,437 um of wire).
+
+Record run of the late change
+-----------------------------
+
+``signoff run signoff/iommu_eco.toml --record -j 10`` on the same
+``eco/6_final`` in the first clean clone (27 minutes, beside the own checks
+of the run above): ``SIGNOFF PASS iommu_eco: 29 passed``; antenna, rebuilt,
+levels, faults and record not applicable. Its figures equal the release
+run's (setup 0.04199 ns, hold 0.001301 ns, 65.6838 mW, 419,990 um of wire),
+and it renewed the ``iommu_eco`` rows of ``runs/signoff.csv``.
+
 Not done
 --------
 
-* No second ``make signoff`` after the hold swaps were added, at the time
-  of the runs above.
-* ``runs/signoff.csv`` was not renewed by these runs: ``--release`` with
-  ``--record`` is refused, so both configurations' rows are still those of
-  the earlier builds.
+* ``--release`` with ``--record`` is refused, so the release runs compared
+  with the earlier records and renewed none; the records were renewed by
+  the runs with ``--record`` named above.

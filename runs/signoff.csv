@@ -1,31 +1,31 @@
 name,figure,value
 iommu,bench_hit_latency_cycles,5
 iommu,bench_hit_translations_per_cycle,1
-iommu,cell_area_um2,7601.62
+iommu,cell_area_um2,7599.01
 iommu,core_area_um2,33922
 iommu,die_area_um2,36264.9
 iommu,excepted_endpoints,12824
 iommu,exceptions,20
-iommu,hold_slack_ns,0.001799
+iommu,hold_slack_ns,0.001124
 iommu,max_delays_ns,1.176
 iommu,period_ns,1.176
-iommu,power_mw,65.7308
-iommu,setup_slack_ns,0.059789
+iommu,power_mw,65.6738
+iommu,setup_slack_ns,0.049999
 iommu,synth_cells,49965
 iommu,timed_endpoints,37844
-iommu,wire_length_um,419697
+iommu,wire_length_um,418437
 iommu_eco,bench_hit_latency_cycles,5
 iommu_eco,bench_hit_translations_per_cycle,1
-iommu_eco,cell_area_um2,7609.91
+iommu_eco,cell_area_um2,7607.3
 iommu_eco,core_area_um2,33922
 iommu_eco,die_area_um2,36264.9
 iommu_eco,excepted_endpoints,12824
 iommu_eco,exceptions,20
-iommu_eco,hold_slack_ns,0.001217
+iommu_eco,hold_slack_ns,0.001301
 iommu_eco,max_delays_ns,1.176
 iommu_eco,period_ns,1.176
-iommu_eco,power_mw,65.7394
-iommu_eco,setup_slack_ns,0.035006
+iommu_eco,power_mw,65.6838
+iommu_eco,setup_slack_ns,0.04199
 iommu_eco,synth_cells,51536
 iommu_eco,timed_endpoints,37852
-iommu_eco,wire_length_um,421241
+iommu_eco,wire_length_um,419990
