@@ -658,9 +658,14 @@ tolerance of the other streams for that time.
 Implementation
 ~~~~~~~~~~~~~~
 
-Both revisions are built from the same sources. The Verilog define
-``IOMMU_STRICT_READS`` selects ``iommu_eco``, and without it the sources
-elaborate to exactly the frozen base design. The change adds two flops in
+The base revision is built from ``rtl/``, which holds the RTL of the
+freeze commit ``eb8e5d2`` unchanged. The change is one patch,
+``eco/strict_reads.patch``, to the RTL, the reference model and the
+testbench (the run ``strict``). ``make eco-src`` applies it with
+``patch -p1`` to a copy of ``rtl/``, ``model/`` and ``tb/`` in
+``build/eco/src``, and the ECO's synthesis, lint, four-state check, bench
+and sign-off configuration (``designs/iommu_eco.json``) all read that copy.
+The change adds two flops in
 ``iommu_tlb``, ``cmp_strict`` and ``sel_strict``, loaded with the ``cmp``
 and ``sel`` registers from DESC_HI bit 63, and one term in the ORD decision
 of ``iommu_missbuf``: the entries' write bits AND-ed with ``O``, OR-reduced
@@ -674,26 +679,28 @@ patch can OR it into the start netlist's wait term with one gate; without
 it, synthesis merged both rules and the patch rebuilt the whole wait term
 behind the start's reduction of ``O`` (``runs/eco-keep-trial.rst``).
 
-``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and the
-working RTL without the define with one Yosys script (``read_slang``,
-``synth -flatten``, ``opt_clean -purge``, ``write_verilog -noattr``) and
-compares the two netlists as text. They are identical, 51,968 generic
-cells. ``make eco-base-unchanged-selftest`` runs the same comparison with
-the define set on the working side, and it must fail (it reports 88,288
-differing lines). ``make eco-size`` compares those two netlists by cell
-kind.
+``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and
+``rtl/`` with one Yosys script (``read_slang``, ``synth -flatten``,
+``opt_clean -purge``, ``write_verilog -noattr``) and compares the two
+netlists as text. They are identical, 51,968 generic cells.
+``make eco-base-unchanged-selftest`` runs the same comparison with the
+patched copy on the working side, and it must fail.
+``make eco-size`` compares those two netlists by cell kind.
 
 ==============================================  ==========  ==========  =======
 Measure (generic Yosys cells)                   ``iommu``   iommu_eco   Added
 ==============================================  ==========  ==========  =======
 flops, whole block (``make eco-size``)          8,916       8,918       2
-cells, whole block (``make eco-size``)          51,968      51,919      -49
+cells, whole block (``make eco-size``)          51,968      52,418      450
 cells, ``iommu_missbuf`` alone, 12 entries      9,769       9,800       31
 cells, the new term alone                                               27
 ==============================================  ==========  ==========  =======
 
-The whole-block count falls because ABC restructures the logic around the
-change, so it does not measure the patch. The module and term rows come from
+The whole-block count follows ABC's restructuring of the logic around the
+change, so it does not measure the patch. It changes even with the source
+text. When the change stood in the shared sources under a define, the same
+script gave 51,919 cells (-49), and the patched copy differs from those
+sources only by the lines of the define. The module and term rows come from
 one-off Yosys runs with the same script on those sources. Mapped alone to
 the LVT SS libraries, the term takes 10 cells (two AO222, three AO22, two
 OR3, an AND3, an AO21 and an inverter). Each new flop also needs the hold
@@ -792,8 +799,8 @@ replay misses and leads a walk of P0, and the read's replay hits P1 and
 leaves unless the rule is applied again. These three sequences are cases of
 the bench run ``strict``.
 
-Until the run ``strict`` exists, the eleven runs of the bench were built
-with the define and run against the unchanged reference model. All pass,
+Before the run ``strict`` was written, the eleven runs of the bench were
+built with the changed RTL and run against the unchanged reference model. All pass,
 and the ``workload`` run measures 1.000 hit translations per cycle and a hit
 latency of 5 cycles on ``iommu_eco``. Their descriptors leave bit 63 clear,
 so these runs show only that unmarked streams behave as in ``iommu``.

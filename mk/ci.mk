@@ -13,7 +13,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_CORES)
 
 # the same for the late change (iommu_eco), with its own bench run
-signoff-function-eco:
+signoff-function-eco: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function-eco -j $(SIGNOFF_CORES)
 
 # constraints and taps on the placed database

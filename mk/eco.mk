@@ -1,32 +1,50 @@
-# Late change (iommu_eco): the same RTL with IOMMU_STRICT_READS defined
+# Late change (iommu_eco): the frozen RTL, reference model and testbench
+# with eco/strict_reads.patch applied to a copy
 
-ECO_DEFINE := IOMMU_STRICT_READS
 ECO_BUILD ?= build/eco
+ECO_PATCH_FILE := eco/strict_reads.patch
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SRC_STAMP := $(ECO_SRC)/.patched
+ECO_RTL_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
+ECO_RTL_DIR = $(PROJECT_DIR)/$(ECO_SRC)/rtl
 
-.PHONY: eco-base-unchanged eco-base-unchanged-selftest eco-lint eco-size eco-fourstate
+# the flow's file list, read from the copy
+ECO_VERILOG_FILES = $(ECO_RTL_DIR)/iommu_pkg.sv \
+	$(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(filter-out %/iommu_pkg.sv,$(wildcard rtl/iommu*.sv))) \
+	$(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(wildcard rtl/sram_*.sv)) \
+	$(foreach file,clock_gate sync_2ff reset_sync async_fifo,$(ECO_RTL_DIR)/$(file).sv)
 
-# without the define the RTL synthesizes to the frozen netlist
+.PHONY: eco-src eco-base-unchanged eco-base-unchanged-selftest eco-lint eco-size eco-fourstate
+
+eco-src: $(ECO_SRC_STAMP)
+
+$(ECO_SRC_STAMP): $(ECO_PATCH_FILE) $(wildcard rtl/*.sv rtl/*/*.sv model/*.sv tb/*.sv tb/*/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH_FILE)
+	touch $@
+
+# the frozen netlist from rtl/
 eco-base-unchanged:
 	scripts/base_unchanged.sh $(ECO_BUILD)/base_unchanged
 
-# with the define the netlists differ, so the check must fail
-eco-base-unchanged-selftest:
-	@if ECO_CHECK_DEFINES="-D $(ECO_DEFINE)" scripts/base_unchanged.sh $(ECO_BUILD)/eco_netlist; then \
-	  echo "eco-base-unchanged-selftest: the check passed the RTL with $(ECO_DEFINE) set"; exit 1; fi
-	@echo "eco-base-unchanged-selftest: the RTL with $(ECO_DEFINE) set was caught"
+# the patched copy gives another netlist, so the check must fail on it
+eco-base-unchanged-selftest: eco-src
+	@if ECO_CHECK_RTL=$(ECO_SRC)/rtl scripts/base_unchanged.sh $(ECO_BUILD)/eco_netlist; then \
+	  echo "eco-base-unchanged-selftest: the check passed the patched RTL"; exit 1; fi
+	@echo "eco-base-unchanged-selftest: the patched RTL was caught"
 
-# every accepted miss-buffer size, with and without the define
-eco-lint:
+# every accepted miss-buffer size, on the patched copy
+eco-lint: eco-src
 	@for model in $(RTL_CELL_MODELS); do test -f $$model || { echo "eco-lint: cell model $$model not found"; exit 1; }; done
-	@for define in "" "-D$(ECO_DEFINE)"; do \
-	  for entries in $(RTL_ENTRY_SIZES); do \
-	    echo "eco-lint: MISS_ENTRIES=$$entries $$define"; \
-	    verilator --lint-only -Wall --top-module iommu -GMISS_ENTRIES=$$entries $$define \
-	      $(RTL_CELL_MODELS) $(RTL_MACRO_MODELS) $(RTL_SOURCES) || exit 1; \
-	  done; \
+	@for entries in $(RTL_ENTRY_SIZES); do \
+	  echo "eco-lint: MISS_ENTRIES=$$entries"; \
+	  verilator --lint-only -Wall --top-module iommu -GMISS_ENTRIES=$$entries \
+	    $(RTL_CELL_MODELS) $(RTL_MACRO_MODELS) $(ECO_RTL_SOURCES) || exit 1; \
 	done
 
-# generic cells and flops that the define adds, from the self-test's two netlists
+# generic cells and flops that the patch adds, from the self-test's two netlists
 eco-size: eco-base-unchanged-selftest
 	@for side in frozen working; do \
 	  test -f $(ECO_BUILD)/eco_netlist/$$side/synth.stat || { echo "eco-size: no statistics of the $$side side"; exit 1; }; \
@@ -43,14 +61,9 @@ eco-size: eco-base-unchanged-selftest
 	    printf "eco-size: %d cells added, %d of them flops\n", all, flops; \
 	  }' $(ECO_BUILD)/eco_netlist/frozen/synth.stat $(ECO_BUILD)/eco_netlist/working/synth.stat
 
-# four-state reset check of iommu_eco; the define leads the package, which
-# Icarus reads first
-eco-fourstate:
-	rm -rf $(ECO_BUILD)/fourstate_rtl
-	mkdir -p $(ECO_BUILD)
-	cp -r rtl $(ECO_BUILD)/fourstate_rtl
-	{ echo '`define $(ECO_DEFINE)'; cat rtl/iommu_pkg.sv; } > $(ECO_BUILD)/fourstate_rtl/iommu_pkg.sv
-	tests/fourstate/run.sh $(ECO_BUILD)/fourstate_rtl $(ECO_BUILD)/fourstate.log
+# four-state reset check of iommu_eco
+eco-fourstate: eco-src
+	tests/fourstate/run.sh $(ECO_SRC)/rtl $(ECO_BUILD)/fourstate.log
 
 # Layout of the change: a script on the closed base database
 
@@ -80,9 +93,9 @@ ECO_TRIAL_VARIANT = eco_trial
 
 .PHONY: eco-synth flow-eco flow-eco-route eco-trial eco-targets eco-targets-selftest
 
-# The ECO RTL through the same synthesis and scan swap as the base
-eco-synth:
-	$(MAKE) --no-print-directory flow-synth FLOW_VARIANT=$(ECO_SYNTH_VARIANT) VERILOG_DEFINES=-D$(ECO_DEFINE)
+# The patched copy through the same synthesis and scan swap as the base
+eco-synth: eco-src
+	$(MAKE) --no-print-directory flow-synth FLOW_VARIANT=$(ECO_SYNTH_VARIANT) VERILOG_FILES='$(ECO_VERILOG_FILES)'
 
 # Patch and script on a copy of a start database in a variant of its own:
 # $(1) variant, $(2) start database, $(3) 1 to route, 0 to stop after placement

@@ -50,13 +50,6 @@ module iommu_model #(
   output logic        irq
 );
 
-  // Revision iommu_eco: marked reads also wait behind their stream's pending writes
-`ifdef IOMMU_STRICT_READS
-  localparam bit STRICT_READS = 1'b1;
-`else
-  localparam bit STRICT_READS = 1'b0;
-`endif
-
   localparam int ENTRY_BITS = $clog2(MISS_ENTRIES);
   localparam int LINK_BITS = ENTRY_BITS > 3 ? ENTRY_BITS : 3;
   localparam int COUNT_BITS = $clog2(MISS_ENTRIES + 1);
@@ -157,7 +150,6 @@ module iommu_model #(
     logic [7:0]       stash;
     logic [1:0]       cache;
     logic [27:0]      root;
-    logic             strict;
     logic [3:0]       match;
     logic [3:0][83:0] ways;
     logic [63:0]      read_data;
@@ -173,7 +165,6 @@ module iommu_model #(
     logic [7:0]  stash;
     logic [1:0]  cache;
     logic [27:0] root;
-    logic        strict;
     logic [7:0]  desc_stash;
     logic [1:0]  desc_cache;
     logic [63:0] read_data;
@@ -859,7 +850,6 @@ module iommu_model #(
         lookup_next.stash = desc_lo_out[55:48];
         lookup_next.cache = desc_lo_out[57:56];
         lookup_next.root = desc_hi_out[55:28];
-        lookup_next.strict = desc_hi_out[63];
         for (int w = 0; w < 4; w++) begin
           lookup_next.ways[w] = way_out[w][83:0];
           lookup_next.match[w] = way_valid[w][set] &&
@@ -913,7 +903,6 @@ module iommu_model #(
     result_next.op = op;
     result_next.outcome = OUT_NONE;
     result_next.root = cmp_stage.root;
-    result_next.strict = cmp_stage.strict;
     result_next.desc_stash = cmp_stage.stash;
     result_next.desc_cache = cmp_stage.cache;
     result_next.read_data = cmp_stage.read_data;
@@ -990,8 +979,6 @@ module iommu_model #(
     op_t          op;
     logic         replay;
     entry_mask_t  earlier;
-    logic         write_older;
-    logic         stored;
     logic         all_ready;
     logic         merge_found;
     entry_index_t merge;
@@ -1021,17 +1008,6 @@ module iommu_model #(
     for (int i = 0; i < MISS_ENTRIES; i++)
       earlier[i] = entries[i].valid && entries[i].stream == op.stream &&
                    (!replay || (older[op.entry][i] && entry_index_t'(i) != op.entry));
-
-    // Older pending writes, in any state
-    write_older = 1'b0;
-    for (int i = 0; i < MISS_ENTRIES; i++)
-      if (earlier[i] && entries[i].write)
-        write_older = 1'b1;
-
-    // Rule 1: ordered writes, and in iommu_eco marked reads behind a pending write
-    stored = op.ordered && op.write && earlier != '0;
-    if (STRICT_READS && sel_stage.strict && !op.write && write_older)
-      stored = 1'b1;
 
     all_ready = 1'b1;
     for (int i = 0; i < MISS_ENTRIES; i++) begin
@@ -1079,7 +1055,7 @@ module iommu_model #(
     if (ord_fire) begin
       case (op.kind)
         OP_TRANSLATE, OP_REPLAY: begin
-          if (stored) begin
+          if (op.ordered && op.write && earlier != '0) begin
             entry_write = 1'b1;
             entry_new = !replay;
             entry_value.state = all_ready ? E_READY : E_WAIT;

@@ -110,10 +110,6 @@ module iommu
   logic [7:0]            desc_stash;
   logic [1:0]            desc_cache;
   logic [27:0]           desc_root;
-`ifdef IOMMU_STRICT_READS
-  logic                  desc_strict;
-  logic                  sel_strict;
-`endif
   logic [27:0]           linear_ppn;
   logic [63:0]           config_data;
 
@@ -233,9 +229,6 @@ module iommu
     .desc_stash  (desc_stash),
     .desc_cache  (desc_cache),
     .desc_root   (desc_root),
-`ifdef IOMMU_STRICT_READS
-    .desc_strict (desc_strict),
-`endif
     .linear_ppn  (linear_ppn),
     .config_data (config_data)
   );
@@ -254,9 +247,6 @@ module iommu
     .desc_stash         (desc_stash),
     .desc_cache         (desc_cache),
     .desc_root          (desc_root),
-`ifdef IOMMU_STRICT_READS
-    .desc_strict        (desc_strict),
-`endif
     .linear_ppn         (linear_ppn),
     .config_data        (config_data),
     .fill_set           (fill_set),
@@ -267,9 +257,6 @@ module iommu
     .pc_clear_all       (pc_clear_all),
     .cmp_op             (cmp_op),
     .sel_op             (sel_op),
-`ifdef IOMMU_STRICT_READS
-    .sel_strict         (sel_strict),
-`endif
     .sel_result         (sel_result)
   );
 
@@ -282,9 +269,6 @@ module iommu
     .hold_next       (hold_next),
     .cmp_op          (cmp_op),
     .sel_op          (sel_op),
-`ifdef IOMMU_STRICT_READS
-    .sel_strict      (sel_strict),
-`endif
     .sel_result      (sel_result),
     .replay_issue    (replay_issue),
     .replay_valid    (replay_valid),

@@ -21,9 +21,6 @@ module iommu_missbuf
   input  op_t                   sel_op,
   input  sel_result_t           sel_result,
   // verilator lint_on UNUSEDSIGNAL
-`ifdef IOMMU_STRICT_READS
-  input  logic                  sel_strict,
-`endif
 
   // op select
   input  logic                  replay_issue,
@@ -195,30 +192,7 @@ module iommu_missbuf
 
   // ordering rule
   assign older_set = (sel_op.replay ? replay_row : stream_eq) & valid;
-`ifdef IOMMU_STRICT_READS
-  // A read of a strict stream is stored like an ordered write while an older
-  // write of its stream is in the buffer, whatever its outcome.
-  // The term is kept as a net of its own, beside the ordered-write rule, so
-  // that the ECO netlist has it and the patch can join it to the start
-  // netlist's wait term with one gate (runs/eco-keep-trial.rst). Without the
-  // net, synthesis merged both rules and the patch rebuilt the whole wait
-  // term behind the start netlist's older-set reduction.
-  logic [N-1:0] write_v;
-  logic         strict_read;
-  logic [N-1:0] strict_write_v;
-  (* keep = "true" *) logic strict_rule;
-
-  for (genvar j = 0; j < N; j++) begin : g_write_v
-    assign write_v[j] = entry_write[j];
-  end
-
-  assign strict_read = sel_op.xlate && sel_strict && !sel_op.write;
-  assign strict_write_v = write_v & {N{strict_read}};
-  assign strict_rule = |(older_set & strict_write_v);
-  assign wait_rule = (sel_op.xlate && sel_op.ordered && sel_op.write && (|older_set)) || strict_rule;
-`else
   assign wait_rule = sel_op.xlate && sel_op.ordered && sel_op.write && (|older_set);
-`endif
   assign wait_released = !(|(older_set & ~walk_over));
 
   // merge with a walk of the same page

@@ -26,9 +26,6 @@ module iommu_tlb
   input  logic [7:0]   desc_stash,
   input  logic [1:0]   desc_cache,
   input  logic [27:0]  desc_root,
-`ifdef IOMMU_STRICT_READS
-  input  logic         desc_strict,
-`endif
   input  logic [27:0]  linear_ppn,
   input  logic [63:0]  config_data,
 
@@ -43,9 +40,6 @@ module iommu_tlb
   // later stages
   output op_t          cmp_op,
   output op_t          sel_op,
-`ifdef IOMMU_STRICT_READS
-  output logic         sel_strict,
-`endif
   output sel_result_t  sel_result
 );
 
@@ -362,23 +356,6 @@ module iommu_tlb
     sel_op = sel_body;
     sel_op.valid = sel_valid;
   end
-
-`ifdef IOMMU_STRICT_READS
-  // strict mark of the op in cmp and sel, DESC_HI bit 63
-  logic cmp_strict;
-
-  always_ff @(posedge clk) begin
-    if (!hold && rd_op.valid) begin
-      cmp_strict <= desc_strict;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!hold && cmp_valid) begin
-      sel_strict <= cmp_strict;
-    end
-  end
-`endif
 
   // updates at the edge into sel
   logic sel_load;

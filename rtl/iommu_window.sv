@@ -25,9 +25,6 @@ module iommu_window
   output logic [7:0]  desc_stash,
   output logic [1:0]  desc_cache,
   output logic [27:0] desc_root,
-`ifdef IOMMU_STRICT_READS
-  output logic        desc_strict,
-`endif
   output logic [27:0] linear_ppn,
   output logic [63:0] config_data
 );
@@ -204,9 +201,6 @@ module iommu_window
   assign desc_stash = desc_lo[55:48];
   assign desc_cache = desc_lo[57:56];
   assign desc_root = desc_hi[55:28];
-`ifdef IOMMU_STRICT_READS
-  assign desc_strict = desc_hi[63];
-`endif
 
   // linear translation
   assign linear_ppn = desc_hi[27:0] | (va[39:12] & ~above_size[39:12]);

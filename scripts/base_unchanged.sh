@@ -1,13 +1,13 @@
 #!/bin/bash
 # Base revision against the frozen RTL, one verdict line
 # usage: scripts/base_unchanged.sh [BUILD_DIR]
-# ECO_BASE_COMMIT names the frozen RTL. ECO_CHECK_DEFINES (for example
-# "-D IOMMU_STRICT_READS") is passed to the working side only.
+# ECO_BASE_COMMIT names the frozen RTL. ECO_CHECK_RTL is the working side's
+# RTL folder (rtl by default).
 set -u
 cd "$(dirname "$0")/.."
 
 frozen=${ECO_BASE_COMMIT:-eb8e5d2}
-defines=${ECO_CHECK_DEFINES:-}
+working_rtl=${ECO_CHECK_RTL:-rtl}
 build=${1:-build/eco/base_unchanged}
 nldm=${FLOW_HOME:-/nonexistent}/platforms/asap7/lib/NLDM
 
@@ -23,12 +23,12 @@ git rev-parse -q --verify "$frozen^{commit}" > /dev/null || fail "no commit $fro
 rm -rf "$build"
 mkdir -p "$build/frozen" "$build/working"
 git archive "$frozen" rtl | tar -x -C "$build/frozen" || fail "cannot read rtl/ of $frozen"
-cp -r rtl "$build/working/"
+[ -d "$working_rtl" ] || fail "no RTL folder $working_rtl"
+cp -r "$working_rtl" "$build/working/rtl"
 
 # one script for both sides
 synthesize() {
   local side=$1
-  local side_defines=$2
   local sources="rtl/iommu_pkg.sv"
   for file in $(cd "$build/$side" && ls rtl/*.sv | sort); do
     [ "$file" != "rtl/iommu_pkg.sv" ] && sources="$sources $file"
@@ -36,7 +36,7 @@ synthesize() {
   (cd "$build/$side" && TMPDIR=/tmp yosys -q -l synth.log -p "
     read_liberty -lib $nldm/fakeram_256x128.lib $nldm/fakeram_256x64.lib $nldm/fakeram7_128x64.lib;
     read_liberty -lib $nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib;
-    read_slang $side_defines $sources --top iommu;
+    read_slang $sources --top iommu;
     chformal -remove;
     synth -top iommu -flatten;
     opt_clean -purge;
@@ -44,9 +44,9 @@ synthesize() {
     write_verilog -noattr netlist.v") > /dev/null 2>&1
 }
 
-synthesize frozen "" &
+synthesize frozen &
 frozen_job=$!
-synthesize working "$defines"
+synthesize working
 working_status=$?
 wait $frozen_job
 frozen_status=$?
@@ -55,9 +55,9 @@ frozen_status=$?
 
 cells=$(awk '/ cells$/ {print $1; exit}' "$build/frozen/synth.stat")
 if cmp -s "$build/frozen/netlist.v" "$build/working/netlist.v"; then
-  echo "eco-base-unchanged: PASS netlists of $frozen and the working RTL${defines:+ ($defines)} are identical, $cells cells"
+  echo "eco-base-unchanged: PASS netlists of $frozen and the working RTL${working_rtl:+ ($working_rtl)} are identical, $cells cells"
 else
   changed=$(diff "$build/frozen/netlist.v" "$build/working/netlist.v" | grep -c '^[<>]')
   diff "$build/frozen/netlist.v" "$build/working/netlist.v" > "$build/netlist.diff"
-  fail "netlists of $frozen and the working RTL${defines:+ ($defines)} differ in $changed lines ($build/netlist.diff)"
+  fail "netlists of $frozen and the working RTL${working_rtl:+ ($working_rtl)} differ in $changed lines ($build/netlist.diff)"
 fi

@@ -122,8 +122,12 @@ database did not converge (`runs/closure-eco.rst`).
 The RTL is frozen at commit `eb8e5d2`. Synthesized with the closure pass's
 settings it gives 49,965 cells. After freeze, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
-message; the ECO revision's RTL sits under the define `IOMMU_STRICT_READS`,
-and `make eco-base-unchanged` shows the base netlist unchanged by it. The
+message. `rtl/` holds the frozen RTL as it stood at `eb8e5d2`. The late
+change to the RTL, the reference model and the testbench is one patch,
+`eco/strict_reads.patch`, which `make eco-src` applies to a copy in
+`build/eco/src`; the ECO's synthesis, its checks and
+`designs/iommu_eco.json` read that copy, and `make eco-base-unchanged`
+shows the base netlist unchanged. The
 flops of the pointer cache's LRU array are named by set after synthesis
 (`scripts/name_arrays.py`, `flow/scan_replace.tcl`); no other name changes.
 
