@@ -46,8 +46,11 @@ Command                           Result
 ``make flow-eco``                 the late change on the base revision's final database
                                   (about 50 minutes)
 ``make views``                    both revisions' views, building what is missing first
-``make signoff``                  the base to GDS, the whole sign-off run and the project's
-                                  own checks
+``make signoff``                  both levels from a clean checkout to GDS: the base with
+                                  its whole sign-off run and own checks, then the late
+                                  change with its flow, its ECO targets, its whole sign-off
+                                  run and the own checks of its database; one verdict line
+                                  for each level (about 4 hours)
 ================================  ===========================================================
 
 Nothing else may run beside the detailed router or a whole sign-off run on a

@@ -13,18 +13,29 @@ SIGNOFF_OWN_STEPS := scan-shift scan-shift-selftest fourstate fourstate-selftest
 	check-routing check-routing-selftest
 SIGNOFF_STEPS := flow-closure-final signoff-full $(SIGNOFF_OWN_STEPS)
 
-.PHONY: signoff signoff-own signoff-full check-final-floorplan check-final-floorplan-selftest \
-	check-cells check-cells-selftest check-routing check-routing-selftest
+# Late change: its flow on the base's final database, its own targets, the
+# whole sign-off run and the own checks that apply to its database
+SIGNOFF_ECO_DIR := $(SIGNOFF_DIR)/eco
+SIGNOFF_ECO_OWN := $(SIGNOFF_ECO_DIR)/own
+ECO_FINAL_DB = $(FLOW_WORK)/results/asap7/iommu/eco/6_final.odb
+SIGNOFF_ECO_OWN_STEPS := eco-base-unchanged eco-base-unchanged-selftest eco-targets eco-targets-selftest \
+	eco-fourstate check-cells-eco check-routing-eco
+SIGNOFF_ECO_STEPS := flow-eco signoff-full-eco $(SIGNOFF_ECO_OWN_STEPS)
 
-# Every step runs after a failure too. The logs of the flow and of the
-# command stay in build/signoff, those of the own checks in build/signoff/own.
+.PHONY: signoff signoff-base signoff-eco signoff-own signoff-own-eco signoff-full signoff-full-eco \
+	check-final-floorplan check-final-floorplan-selftest check-cells check-cells-selftest \
+	check-routing check-routing-selftest check-cells-eco check-routing-eco
+
+# Every step runs after a failure too: $(1) level, $(2) steps, $(3) folder of
+# the logs of the flow and the command, $(4) own steps, $(5) folder of their
+# logs. The last line is the level's verdict, also kept in $(3)/verdict.txt.
 define run_steps
-	@mkdir -p $(SIGNOFF_OWN)
+	@mkdir -p $(3) $(5)
 	@passed=0; failed=0; failures=""; \
-	for target in $(1); do \
-	  case " $(SIGNOFF_OWN_STEPS) " in \
-	    *" $$target "*) log=$(SIGNOFF_OWN)/$$target.log ;; \
-	    *) log=$(SIGNOFF_DIR)/$$target.log ;; \
+	for target in $(2); do \
+	  case " $(4) " in \
+	    *" $$target "*) log=$(5)/$$target.log ;; \
+	    *) log=$(3)/$$target.log ;; \
 	  esac; \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then \
@@ -35,24 +46,52 @@ define run_steps
 	  fi; \
 	  printf '%-32s %-4s %6d s\n' $$target $$verdict $$(( $$(date +%s) - start )); \
 	done; \
-	grep -hs "^SIGNOFF " $(SIGNOFF_DIR)/signoff-full.log | tail -n 1; \
+	command=$$(grep -hs "^SIGNOFF " $(3)/signoff-full*.log | tail -n 1); \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "level $(1): $${command:-no SIGNOFF verdict}, $$passed steps passed, $$failed failed" | tee $(3)/verdict.txt; \
 	[ $$failed -eq 0 ]
 endef
 
+# Both levels, the base first since the late change starts from its database
 signoff:
-	$(call run_steps,$(SIGNOFF_STEPS))
+	@rm -f $(SIGNOFF_DIR)/verdict.txt $(SIGNOFF_ECO_DIR)/verdict.txt
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "== verdicts"; \
+	for file in $(SIGNOFF_DIR)/verdict.txt $(SIGNOFF_ECO_DIR)/verdict.txt; do \
+	  cat $$file 2> /dev/null || { echo "no verdict in $$file"; status=1; }; \
+	done; \
+	exit $$status
 
-# The own checks alone, on the final database as it stands
+signoff-base:
+	$(call run_steps,iommu,$(SIGNOFF_STEPS),$(SIGNOFF_DIR),$(SIGNOFF_OWN_STEPS),$(SIGNOFF_OWN))
+
+signoff-eco:
+	$(call run_steps,iommu_eco,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_DIR),$(SIGNOFF_ECO_OWN_STEPS),$(SIGNOFF_ECO_OWN))
+
+# The own checks alone, on the final databases as they stand
 signoff-own:
-	$(call run_steps,$(SIGNOFF_OWN_STEPS))
+	$(call run_steps,iommu,$(SIGNOFF_OWN_STEPS),$(SIGNOFF_DIR)/own-only,$(SIGNOFF_OWN_STEPS),$(SIGNOFF_OWN))
+
+signoff-own-eco:
+	$(call run_steps,iommu_eco,$(SIGNOFF_ECO_OWN_STEPS),$(SIGNOFF_ECO_DIR)/own-only,$(SIGNOFF_ECO_OWN_STEPS),$(SIGNOFF_ECO_OWN))
 
 # The whole configuration, both modes. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv (CI cannot record).
+# runs/signoff.csv (CI cannot record), --release adds the release bars.
 SIGNOFF_FLAGS ?=
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-full-eco: eco-src
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_ECO_DIR)/full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Cells, SLVT share and routing layers of the late change's database
+check-cells-eco:
+	$(MAKE) --no-print-directory check-cells FINAL_DB=$(ECO_FINAL_DB) SIGNOFF_OWN=$(SIGNOFF_ECO_OWN)
+
+check-routing-eco:
+	$(MAKE) --no-print-directory check-routing FINAL_DB=$(ECO_FINAL_DB) SIGNOFF_OWN=$(SIGNOFF_ECO_OWN)
 
 # Floorplan targets on the final database. Its filler and decap cells are
 # taken out first, because the check counts every core cell into the
