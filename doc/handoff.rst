@@ -76,6 +76,20 @@ Port budgets    the part of the period that the chip may spend outside the
                 from the registers' mean clock arrival (:doc:`interface`)
 ==============  =================================================================
 
+Whitespace in the floorplan
+---------------------------
+
+The floorplan holds a soft placement blockage of 30 by 16.2 um north-east
+of the SRAM band, between way 3 and the egress buffer
+(``flow/floorplan.tcl``). It was set aside as whitespace for a late
+change, and it keeps the global placer out. The delivered late change (``iommu_eco``) does not
+use it: its new cells are placed at the centre of the pins that they
+connect to, next to the miss buffer's ORD logic about 150 um further west.
+A trial with the new cells held in the blockage left the ordering loop at
+-909.1 ps (``runs/eco-trial.rst``). The blockage stays, since taking it out
+would move the signed-off base, and a later change can still use it for
+logic that lands near the egress buffer.
+
 What the chip must provide
 --------------------------
 

@@ -1046,7 +1046,14 @@ column (``runs/signoff-second.rst`` gives the figures of the 1.2 um gap that
 stood there before). The two pointer-cache macros stand at the north edge,
 mirrored around one channel, near the walk pins. A soft placement blockage
 of 30 by 16.2 um north-east of the band, between the ways and the egress
-buffer, keeps whitespace for the late change. Macros
+buffer, was set aside at floorplan as whitespace for a late change. The
+delivered change does not use it. Its new cells are placed at the centre
+of the pins that they connect to, next to the miss buffer's ORD logic,
+which stands about 150 um further west by the sub-window pin channels. A
+trial that held the new cells in the blockage left the ordering loop at
+-909.1 ps, because every path through the new term then crossed the block
+twice (``runs/eco-trial.rst``). The blockage stays in the floorplan, since
+taking it out would move the signed-off base. Macros
 are placed by ``flow/floorplan.tcl`` and pins by ``flow/pins.tcl``, both
 finding objects by name.
 
