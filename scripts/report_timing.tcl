@@ -39,7 +39,13 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   read_liberty $libraries/$sram.lib
 }
 read_db $::env(REPORT_DB)
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is measured while the SDC is read, so the parasitics come first.
+# Read after the SDC, they left the reference on a register 2 ps early at
+# FF. It is read again after the SDC, which sets the port loads.
 if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef $::env(REPORT_SPEF)
   set ::clock_tree_built 1
 }
 read_sdc $project/constraints/iommu_func.sdc
