@@ -26,8 +26,13 @@ Each view folder holds the GDS (``iommu.gds``), the abstract
 ``iommu_pg.v``), the parasitics (``iommu.spef``), Liberty at the slow,
 typical and fast corners (``iommu_slow.lib``, ``iommu_typical.lib``,
 ``iommu_fast.lib``, each written in a session with only its own corner
-loaded) and the constraints of each mode (``iommu_func.sdc``,
-``iommu_shift.sdc``). No view is committed; every one is rebuilt from the
+loaded) and the constraints of each mode at each corner
+(``iommu_func_slow.sdc`` to ``iommu_shift_fast.sdc``). Each SDC is written
+by a timing session of the routed database with only its corner loaded, so
+every port delay stands as a number against its clock and the reference
+register that the budget counts from at that corner, and the file loads
+without the sign-off install. ``make views-timing`` times the views alone
+with them (``runs/views-sdc.rst``). No view is committed; every one is rebuilt from the
 repository.
 
 Rebuilding

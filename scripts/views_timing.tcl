@@ -1,0 +1,52 @@
+# Worst setup and hold of the hand-off views in VIEWS_DIR, one mode (VIEWS_MODE) at one corner (VIEWS_CORNER)
+
+set directory $::env(VIEWS_DIR)
+set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set mode $::env(VIEWS_MODE)
+set corner $::env(VIEWS_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+
+# Corner cells and the SRAMs
+foreach vt {LVT RVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
+  }
+  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_liberty $libraries/$sram.lib
+}
+
+# Views only
+read_verilog $directory/iommu.v
+link_design iommu
+read_sdc $directory/iommu_${mode}_$corner.sdc
+read_spef $directory/iommu.spef
+
+# A view SDC that lost a clock still times what is left, so both clocks
+# must be there and propagated.
+foreach clock {core_clk fabric_clk} {
+  set found [get_clocks -quiet $clock]
+  if {$found eq "" || ![get_property $found is_propagated]} {
+    error "$clock is missing or ideal in iommu_${mode}_$corner.sdc"
+  }
+}
+report_parasitic_annotation
+
+report_checks -path_delay max -format end -group_path_count 1
+report_checks -path_delay min -format end -group_path_count 1
+report_worst_slack -max -digits 4
+report_worst_slack -min -digits 4
+
+# Figures in ns
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+foreach {check slack} [list setup $setup hold $hold] {
+  if {abs($slack) > 1e3} {
+    error "no $check paths are timed"
+  }
+}
+set output [open $::env(VIEWS_RESULT) w]
+puts $output [format "setup_ns %.6f" $setup]
+puts $output [format "hold_ns %.6f" $hold]
+close $output

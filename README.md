@@ -142,7 +142,7 @@ the project builds. The Murphi models need the `rumur` package.
 |---|---|
 | `make ci` | the test suite that CI runs: lint, `signoff run --only lock,design,bench,mutants,coverage` for both revisions, the late change's lint, base-unchanged proof and four-state check, the credits case at 12, 16 and 20 entries, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan-chain checks with their self-tests |
 | `make signoff` | both levels from a clean checkout to GDS. For `iommu`: the flow and the closure ECO, the whole `signoff run signoff/iommu.toml`, and the project's own checks (scan shift simulation, four-state simulation, floorplan, cell counts and SLVT share, routing layers), each with its self-test. For `iommu_eco`: `make flow-eco` on the base's final database, the whole `signoff run signoff/iommu_eco.toml`, the base-unchanged proof and the ECO targets (the scan shift on its netlist among them), each with its self-test, the four-state check of its RTL, and its cells, SLVT share and routing layers. It prints one verdict line per level and fails when either level fails; `make signoff-own` and `make signoff-own-eco` run the own checks alone |
-| `make views` | hand-off views from the routed database: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC by mode |
+| `make views` | hand-off views from the routed database: GDS, LEF, Liberty at each corner, netlist, SPEF and an SDC for each mode and corner that loads on its own; `make views-timing` times the views alone in OpenSTA |
 | `make bench` | the testbench's runs against the reference model, without `signoff` |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make flow-final` | synthesis, floorplan, placement, scan stitching, clock tree, routing, fill and GDS under `build/flow` |
