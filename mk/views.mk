@@ -47,7 +47,7 @@ $(VIEWS_DIR)/iommu.spef: $(VIEWS_DB) scripts/write_spef.tcl
 	  { tail -n 20 $(VIEWS_LOGS)/spef.log; rm -f $@; exit 1; }
 
 # One session a corner, each with only its own Liberty loaded
-$(VIEWS_DIR)/iommu_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/iommu.spef scripts/write_timing_model.tcl \
+$(VIEWS_DIR)/iommu_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/iommu.spef scripts/write_timing_model.tcl scripts/corner_liberty.tcl \
 		constraints/iommu_func.sdc constraints/iommu_common.sdc
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/iommu.spef VIEWS_LIB=$@ FLOW_HOME=$(FLOW_HOME) \
@@ -59,7 +59,7 @@ $(VIEWS_DIR)/iommu_%.lib: $(VIEWS_DB) $(VIEWS_DIR)/iommu.spef scripts/write_timi
 # which an integrator does not have. A timing session of the routed database
 # writes them out instead, each delay as a number against its clock and
 # reference pin.
-$(VIEWS_DIR)/iommu_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/iommu.spef scripts/write_view_sdc.tcl \
+$(VIEWS_DIR)/iommu_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/iommu.spef scripts/write_view_sdc.tcl scripts/corner_liberty.tcl \
 		$(foreach mode,$(VIEWS_MODES),constraints/iommu_$(mode).sdc) constraints/iommu_common.sdc
 	mkdir -p $(VIEWS_LOGS)
 	VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/iommu.spef VIEWS_SDC=$@ FLOW_HOME=$(FLOW_HOME) \
@@ -90,7 +90,8 @@ views-timing: $(VIEWS_TIMING)
 	    $$result || exit 1; \
 	done
 
-$(VIEWS_DIR)/timing/%.txt: $(VIEWS_DIR)/iommu.v $(VIEWS_DIR)/iommu.spef $(VIEWS_DIR)/iommu_%.sdc scripts/views_timing.tcl
+$(VIEWS_DIR)/timing/%.txt: $(VIEWS_DIR)/iommu.v $(VIEWS_DIR)/iommu.spef $(VIEWS_DIR)/iommu_%.sdc scripts/views_timing.tcl \
+		scripts/corner_liberty.tcl
 	mkdir -p $(@D)
 	$(call views_sdc_alone,$(VIEWS_DIR)/iommu_$*.sdc)
 	rm -f $@

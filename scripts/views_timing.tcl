@@ -1,21 +1,12 @@
 # Worst setup and hold of the hand-off views in VIEWS_DIR, one mode (VIEWS_MODE) at one corner (VIEWS_CORNER)
 
 set directory $::env(VIEWS_DIR)
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] corner_liberty.tcl]
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set process [dict get {slow SS fast FF} $corner]
 
 # Corner cells and the SRAMs
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-  }
-  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-  read_liberty $libraries/$sram.lib
-}
+read_corner_liberty $corner
 
 # Views only
 read_verilog $directory/iommu.v

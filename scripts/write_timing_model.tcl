@@ -1,22 +1,12 @@
 # Liberty model of a routed database (VIEWS_DB) at one corner (VIEWS_CORNER), as VIEWS_LIB
 
 set project [file normalize [file join [file dirname [info script]] ..]]
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $project/scripts/corner_liberty.tcl
 set corner $::env(VIEWS_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
 
 # Only this corner's cells are loaded, because with several corners in one
-# session the fast view gets the slow clock-to-output. The SRAMs have only a
-# typical view, which serves every corner.
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-  }
-  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-  read_liberty $libraries/$sram.lib
-}
+# session the fast view gets the slow clock-to-output.
+read_corner_liberty $corner
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 

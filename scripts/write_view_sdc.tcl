@@ -1,25 +1,16 @@
 # Hand-off SDC of one mode (VIEWS_MODE) at one corner (VIEWS_CORNER) from a routed database (VIEWS_DB), as VIEWS_SDC
 
 set project [file normalize [file join [file dirname [info script]] ..]]
-set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $project/scripts/corner_liberty.tcl
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
 
 # Corner cells and the SRAMs
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints resolve to one register's clock pin at the corner loaded,
 # and sign-off resolves them again at each corner. So each corner gets an
 # SDC of its own, written in a session with only that corner's cells.
-foreach vt {LVT RVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $libraries/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib.gz
-  }
-  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
-  read_liberty $libraries/$sram.lib
-}
+read_corner_liberty $corner
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
