@@ -265,3 +265,72 @@ cases by their number in the model.
        base, SIGNOFF PASS (``runs/release-1.0.rst``); run ``workload`` on
        ``iommu_eco`` gives 1.000 hits per cycle and a hit latency of 5
        cycles
+
+Hand-off
+--------
+
+The delivered repository was read again as chip integration receives it,
+after release 1.0. The findings H1 to H5 change no signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``make signoff`` builds and judges the base only, so a clean-clone
+       run can pass while the late change no longer builds or signs off.
+     - high
+     - ``make signoff`` also runs ``flow-eco``, the whole sign-off run of
+       ``iommu_eco``, its ECO targets and base-unchanged proof with their
+       self-tests, and the own checks of its database, and prints one
+       verdict line per level.
+     - ``make signoff`` from a clean clone of ``d0e66fe``: SIGNOFF PASS and
+       every step passing on both levels (``runs/release-1.0.1.rst``)
+   * - H2
+     - The late change sits in the frozen RTL, model and bench under a
+       define, so the frozen design's sources are no longer those of the
+       freeze.
+     - medium
+     - ``rtl/`` is back at ``eb8e5d2``. The change is one patch
+       (``eco/strict_reads.patch``) that ``make eco-src`` applies to a copy
+       in ``build/eco/src``, which the ECO's synthesis, checks and design
+       file read.
+     - ``git diff eb8e5d2 -- rtl`` empty; ``make eco-base-unchanged``
+       passes; the copy's synthesis gives the released ECO netlist; both
+       revisions' bench, mutants, coverage, lint and four-state checks pass
+       (``runs/eco-patch.rst``)
+   * - H3
+     - The hand-off SDC sources the sign-off install's SDC helper, so a
+       timing session without that install stops.
+     - high
+     - Each mode's SDC at each corner is written by a timing session of
+       the routed database, with every port delay resolved to a number, its
+       clock and its reference register.
+     - ``make views-timing`` on both revisions: the functional mode equals
+       sign-off's setup and hold at SS and FF, and a view SDC with a
+       ``source`` line or without a clock fails (``runs/views-sdc.rst``)
+   * - H4
+     - Sign-off, ``scripts/report_timing.tcl`` and the closure stage's view
+       give +1.1, -0.8 and -6.2 ps of hold at FF on the path from
+       ``req_addr[22]``.
+     - medium
+     - The input delays count from a reference register that the SDC picks
+       when it is read. ``report_timing.tcl`` now reads the SPEF first and
+       agrees with sign-off to 0.01 ps. The closure view keeps the register
+       picked before the route (7.3 ps early at FF); its fix would change
+       the stage's repairs and so the base, and waits for the next rebuild.
+     - path reports of the three sessions side by side
+       (``runs/hold-three-timers.rst``)
+   * - H5
+     - The plan says that the soft blockage north-east of the band keeps
+       whitespace for the late change, which did not use it.
+     - low
+     - The plan and the hand-off notes say what the blockage is and why the
+       delivered change places its cells by connection. The floorplan stays.
+     - the trial held in the blockage, ordering loop -909.1 ps
+       (``runs/eco-trial.rst``)

@@ -1,11 +1,45 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 delivers the same two databases as release 1.0, rebuilt and
+signed off by one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit ``d0e66fe`` (``runs/release-1.0.1.rst``): **SIGNOFF PASS**
+on ``iommu`` (29 checks passed, 12 steps) and on ``iommu_eco`` (30 checks
+passed, 9 steps). Both netlists, DEF files and the ECO's cell lists are
+byte for byte release 1.0's. The changes are in how the block is built,
+checked and handed off:
+
+- ``make signoff`` builds and judges both levels and prints one verdict
+  line for each.
+- ``rtl/`` holds the freeze commit's RTL again. The late change to the RTL,
+  the reference model and the testbench is ``eco/strict_reads.patch``,
+  which ``make eco-src`` applies to a copy in ``build/eco/src``
+  (``runs/eco-patch.rst``).
+- The hand-off SDC of each mode and corner is written by a timing session
+  of the routed database and loads without the sign-off install.
+  ``make views-timing`` times the views alone (``runs/views-sdc.rst``).
+- ``scripts/report_timing.tcl`` reads the SPEF before the SDC and now
+  agrees with sign-off on the thinnest hold path. The closure stage's view
+  is left as it is, since its fix would move the base
+  (``runs/hold-three-timers.rst``).
+- The plan and the hand-off notes say that the delivered late change does
+  not use the soft blockage kept for it, and why.
+
+Open: the closure view's fix waits for the next rebuild of the base. The
+views of ``iommu_eco`` were timed on release 1.0's identical database, not
+written again from this build.
+
 Release 1.0
-===========
+-----------
 
 This note says what release 1.0 of Larvikite-IOMMU holds, from which commit
 it is built, how far it is signed off, and what it leaves open.
 
 Contents
---------
+~~~~~~~~
 
 ==========  ==============================================================
 Revision    State in this release
@@ -25,7 +59,7 @@ of each mode) are not committed: ``make views`` writes them from the final
 databases (:doc:`handoff`).
 
 Changes since the figures of the previous whole runs
-----------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The flops of the pointer cache's LRU array ``u_walker.pc_lru`` are named
   by set, as in the RTL (``scripts/name_arrays.py``,
@@ -42,7 +76,7 @@ Changes since the figures of the previous whole runs
   (``runs/release-1.0.rst``).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` from a clean checkout runs the flow, the closure stage,
 the whole sign-off run and the project's own checks
@@ -57,7 +91,7 @@ post-route hold swaps were added, ended SIGNOFF FAIL on a 1.4 ps hold miss.
 writes both revisions' views.
 
 Open items and limits
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - ``runs/signoff.csv`` holds both revisions' records from this release's
   builds; the release runs themselves compared with the earlier records,

@@ -66,6 +66,11 @@ release-1.0         6_final      12       +50.0 / 0 ps         +67.2 ps     +14.
 release-1.0 eco     6_final      12       +42.0 / 0 ps         +66.6 ps     +12.0 ps      0         0       iommu_eco, 104
                                           (sign-off)                                                        cells changed,
                                                                                                             SIGNOFF PASS
+release-1.0.1       6_final      12       +50.0 / 0 ps         +67.2 ps     +14.7 ps      0         0       base, one make
+                                          (sign-off)                                                        signoff, same DB
+                                                                                                            as 1.0, PASS
+release-1.0.1 eco   6_final      12       +42.0 / 0 ps         +66.6 ps     +12.0 ps      0         0       iommu_eco, same
+                                          (sign-off)                                                        DB as 1.0, PASS
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -76,8 +81,8 @@ own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
 ``full-first.rst``, ``signoff-first.rst``, ``signoff-second.rst``,
 ``route-channel.rst``, ``closure-pass.rst``, ``closure-eco.rst``,
 ``loop-vt-trial.rst``, ``eco-route.rst`` (its row is sign-off's figure),
-``eco-keep-trial.rst``, ``closure-vt.rst``, ``eco-route-2.rst`` and
-``release-1.0.rst`` (their
+``eco-keep-trial.rst``, ``closure-vt.rst``, ``eco-route-2.rst``,
+``release-1.0.rst`` and ``release-1.0.1.rst`` (their
 6_final rows give sign-off's setup at SS and the own script's fabric
 figure; hold is sign-off's at SS for closure-vt and both release-1.0 rows and
 the own script's at SS for eco-route-2). The ``6_final`` row is timed

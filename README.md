@@ -13,15 +13,15 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ## Targets and results
 
-Figures come from the base revision's final database `closure/6_final`,
-rebuilt from synthesis in a clean clone: the RTL frozen at `eb8e5d2`, the
-flow of commit `05edbf0`, the closure stage (`eco/closure.tcl`) on the routed
-database, routed again to no marker, its post-route hold swaps
-(`eco/hold_swaps.tcl`), fill and GDS (`runs/release-1.0.rst`). One whole
-`signoff run signoff/iommu.toml --release` ran on it in both modes at SS, TT
-and FF (27 minutes): **SIGNOFF PASS**, 29 checks passed. The project's own
-checks ran on the same database. A second clean clone's `make signoff`
-(commit `8da9075`) rebuilt the same database and gave the same figures.
+Figures come from release 1.0.1: one `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit `d0e66fe` rebuilt both levels from synthesis to
+GDS and signed each off (`runs/release-1.0.1.rst`, 4 h 19 min). The base
+revision `closure/6_final` is the RTL frozen at `eb8e5d2` through the flow,
+the closure stage (`eco/closure.tcl`) on the routed database, routed again
+to no marker, its post-route hold swaps (`eco/hold_swaps.tcl`), fill and
+GDS. Its whole `signoff run signoff/iommu.toml --release` in both modes at
+SS, TT and FF gave **SIGNOFF PASS**, 29 checks passed, and the project's own
+checks passed on it. The netlist and DEF are those of release 1.0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -54,9 +54,9 @@ checks ran on the same database. A second clean clone's `make signoff`
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 
 The late change (`iommu_eco`, strictly ordered reads) was built by `make
-flow-eco` on that database in the same clone and signed off the same way:
-`signoff run signoff/iommu_eco.toml --release` ended **SIGNOFF PASS**, 30
-checks passed (`runs/release-1.0.rst`).
+flow-eco` on that database in the same `make signoff` and signed off the
+same way: `signoff run signoff/iommu_eco.toml --release` ended **SIGNOFF
+PASS**, 30 checks passed, and its own checks passed (`runs/release-1.0.1.rst`).
 
 | Target (iommu_eco) | Specification | Measured | Source |
 |---|---|---|---|
@@ -75,45 +75,35 @@ checks passed (`runs/release-1.0.rst`).
 
 Both revisions are signed off, and nothing is on the pending list.
 
-- The base revision `iommu`: `signoff run signoff/iommu.toml --release` on
-  `closure/6_final` of the clean-clone rebuild ended **SIGNOFF PASS**, 29
-  checks passed (frozen, antenna, rebuilt, levels and faults not
-  applicable), and the project's own checks passed on the same database
-  (`make signoff-own`, 10 of 10).
-- `make signoff` from a second clean clone (commit `8da9075`, whose flow
-  is that of `05edbf0`) ran the flow in 1 h 52 min and ended **SIGNOFF
-  PASS** (28 passed; it ran with `--record`, so record was not compared)
-  with all 12 steps passing. Its netlist, and its DEF apart from the
-  header, are byte for byte those of the database above, and its figures
-  are the table's.
-- The late change `iommu_eco`: `make flow-eco` on that `closure/6_final`,
-  then `signoff run signoff/iommu_eco.toml --release` ended **SIGNOFF
-  PASS**, 30 checks passed (setup +42.0 ps at SS, hold +1.3 ps at FF,
-  placement and clock tree frozen but for the listed cells). Its own
-  targets pass (`make eco-targets`, 0.18% of cells changed, 24 chains
-  shift).
-- `runs/signoff.csv` holds both revisions' records from these builds:
-  the clean clone's `make signoff` for `iommu`, and a run with `--record`
-  on `eco/6_final` (SIGNOFF PASS, 29 passed) for `iommu_eco`.
+- `make signoff SIGNOFF_FLAGS=--release` from a clean clone of `d0e66fe`
+  (`build` a link to an empty folder) printed
+  `level iommu: SIGNOFF PASS iommu: 29 passed ... 12 steps passed, 0 failed`
+  and `level iommu_eco: SIGNOFF PASS iommu_eco: 30 passed ... 9 steps
+  passed, 0 failed`. Each level's whole sign-off run was the `--release`
+  run and compared its figures with `runs/signoff.csv` (17 of 17 within
+  bounds); no separate `--release` run followed.
+- The rebuilt databases equal release 1.0's: the same netlists, DEF apart
+  from the header, ECO patch lists, and GDS shapes (time stamps differ).
+- CI (`.ci/run`, empty `HOME`) passed 16 of 16 on a clean clone of
+  `d0e66fe` in 2,163 s. Later commits change documents, records and the
+  view scripts only.
 
-Two changes made this pass (`runs/release-1.0.rst`):
+Changes of release 1.0.1 (`doc/release.rst`):
 
-- The flops of the pointer cache's LRU array are named by set, as the RTL
-  names them. This closed the rtl check that had stayed open.
-- The closure stage swaps the 11 flops that launch its worst post-route
-  hold paths to a slower threshold flavour that is drawn alike
-  (`eco/hold_swaps.tcl`). The rebuild's route had taken up to 16 ps of
-  hold from short scan links.
-
-A first `make signoff` from a clean clone (commit `1d2af3c`), run before
-the hold swaps, ended **SIGNOFF FAIL** on `slack` alone: hold at FF was
--1.4 ps on 5 scan links. It stays recorded in `runs/release-1.0.rst`.
-
-Hold at FF is thin in both revisions: +1.1 ps (base) and +1.3 ps (ECO) on
-the port path `req_addr[22]`. Its budget counts from the registers' mean
-clock arrival. The project's own `scripts/report_timing.tcl` at FF reads
--0.8 ps (base) and -1.4 ps (ECO) on that path, 2 to 3 ps below sign-off;
-the cause of the difference was not looked into.
+- `make signoff` builds and judges both levels, with one verdict line each.
+- `rtl/` is back at the freeze commit; the late change is the patch
+  `eco/strict_reads.patch`, applied to a copy (`runs/eco-patch.rst`).
+- The hand-off SDC of each mode and corner is written from the routed
+  database and loads without the sign-off install; `make views-timing`
+  gives sign-off's functional setup and hold at SS and FF
+  (`runs/views-sdc.rst`). Shift-mode hold reads more slack there than in
+  sign-off, whose copy of the ICG Liberty drops a `when` condition.
+- Hold at FF is thin in both revisions: +1.1 ps (base) and +1.3 ps (ECO)
+  on the port path `req_addr[22]`. `scripts/report_timing.tcl` now agrees
+  with sign-off on it to 0.01 ps. The closure stage's own view still reads
+  -6.2 ps, because it keeps the budgets' reference register chosen before
+  its route; the fix would change its repairs and so the base, and waits
+  for the next rebuild (`runs/hold-three-timers.rst`).
 
 Both closure and ECO stages route the whole block again from its guides
 (about 37 minutes here): routing an ECO incrementally on the routed
