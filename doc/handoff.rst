@@ -114,6 +114,11 @@ Figures and open items
 The figures of the last runs and every open item with its reason stand in
 the README's table and, while any is open, in ``signoff/pending``.
 
+Release 1.0.1 rebuilt both databases below with one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of ``d0e66fe``: SIGNOFF PASS
+on both levels, every own check passing, and netlists, DEF and the ECO's
+cell lists byte for byte those named below (``runs/release-1.0.1.rst``).
+
 - ``iommu``: ``closure/6_final``, rebuilt from synthesis in a clean clone
   from the flow of commit ``05edbf0`` (``runs/release-1.0.rst``), with one
   whole ``signoff run --release`` in both modes at SS, TT and FF:
