@@ -92,3 +92,9 @@ max = 6
 figure = "die_area_um2"
 min = 36200
 max = 36300
+
+# power at TT on the bench's workload run: the power-recovery release
+# brings it to at most 50 mW (65.67 mW in release 1.0.1)
+[[goal]]
+figure = "power_mw"
+max = 50.0
