@@ -218,6 +218,7 @@ module iommu
   iommu_window u_window (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
     .hold_next   (hold_next),
     .rd_want     (rd_want),
     .rd_next     (rd_next),
@@ -236,6 +237,7 @@ module iommu
   iommu_tlb u_tlb (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .hold_next          (hold_next),
     .rd_want            (rd_want),
     .rd_next            (rd_next),

@@ -9,6 +9,7 @@ module iommu_tlb
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         hold_next,
 
   // rd stage
@@ -94,21 +95,33 @@ module iommu_tlb
   end
 
   // ways
+  // A way is read only where CMP uses its word: for a translation that has
+  // no walk result yet, a page invalidation or a stream sweep step, and only
+  // if the way's valid bit is set. CMP qualifies every use of a word by the
+  // valid bit that it reads one edge later, and between the two edges a
+  // valid bit can only be cleared (a fill sets one only at the edge at which
+  // it enters rd itself), so a way that is not read is never used. A walked
+  // replay takes its outcome from the walk result, and a sweep of all
+  // streams clears by the valid bits alone.
   logic [3:0]  way_ce;
   logic [3:0]  way_we;
   tlb_word_t   way_word [4];
   logic        lookup_load;
+  logic [3:0]  lookup_valid_next;
 
-  assign lookup_load = load && (rd_next.xlate || rd_next.inv_page || rd_next.sweep);
+  assign lookup_load = load && ((rd_next.xlate && !rd_next.has_walk) || rd_next.inv_page
+                                || (rd_next.sweep && !rd_next.sweep_all));
+  assign lookup_valid_next = valid[rd_next.set];
 
   for (genvar w = 0; w < 4; w++) begin : g_enable
     assign way_we[w] = fill_load && victim == 2'(w);
-    assign way_ce[w] = lookup_load || way_we[w];
+    assign way_ce[w] = (lookup_load && lookup_valid_next[w]) || way_we[w];
   end
 
   sram_256x128 u_way0 (
     .clk   (clk),
     .ce    (way_ce[0]),
+    .test_enable (scan_en),
     .we    (way_we[0]),
     .addr  (rd_next.set),
     .wdata (fill_word),
@@ -118,6 +131,7 @@ module iommu_tlb
   sram_256x128 u_way1 (
     .clk   (clk),
     .ce    (way_ce[1]),
+    .test_enable (scan_en),
     .we    (way_we[1]),
     .addr  (rd_next.set),
     .wdata (fill_word),
@@ -127,6 +141,7 @@ module iommu_tlb
   sram_256x128 u_way2 (
     .clk   (clk),
     .ce    (way_ce[2]),
+    .test_enable (scan_en),
     .we    (way_we[2]),
     .addr  (rd_next.set),
     .wdata (fill_word),
@@ -136,6 +151,7 @@ module iommu_tlb
   sram_256x128 u_way3 (
     .clk   (clk),
     .ce    (way_ce[3]),
+    .test_enable (scan_en),
     .we    (way_we[3]),
     .addr  (rd_next.set),
     .wdata (fill_word),

@@ -205,6 +205,7 @@ module iommu_walker
   sram_128x64 u_pc_way0 (
     .clk   (clk),
     .ce    (pc_ce[0]),
+    .test_enable (scan_en),
     .we    (pc_we[0]),
     .addr  (pc_addr),
     .wdata (pc_wdata),
@@ -214,6 +215,7 @@ module iommu_walker
   sram_128x64 u_pc_way1 (
     .clk   (clk),
     .ce    (pc_ce[1]),
+    .test_enable (scan_en),
     .we    (pc_we[1]),
     .addr  (pc_addr),
     .wdata (pc_wdata),

@@ -8,6 +8,7 @@ module iommu_window
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold_next,
 
   // rd stage
@@ -57,6 +58,7 @@ module iommu_window
   sram_256x64 u_desc_lo (
     .clk   (clk),
     .ce    (ce[0]),
+    .test_enable (scan_en),
     .we    (we[0]),
     .addr  (rd_next.stream),
     .wdata (rd_next.data),
@@ -66,6 +68,7 @@ module iommu_window
   sram_256x64 u_desc_hi (
     .clk   (clk),
     .ce    (ce[1]),
+    .test_enable (scan_en),
     .we    (we[1]),
     .addr  (rd_next.stream),
     .wdata (rd_next.data),
@@ -75,6 +78,7 @@ module iommu_window
   sram_256x64 u_subwin0 (
     .clk   (clk),
     .ce    (ce[2]),
+    .test_enable (scan_en),
     .we    (we[2]),
     .addr  (rd_next.stream),
     .wdata (rd_next.data),
@@ -84,6 +88,7 @@ module iommu_window
   sram_256x64 u_subwin1 (
     .clk   (clk),
     .ce    (ce[3]),
+    .test_enable (scan_en),
     .we    (we[3]),
     .addr  (rd_next.stream),
     .wdata (rd_next.data),
@@ -93,6 +98,7 @@ module iommu_window
   sram_256x64 u_subwin2 (
     .clk   (clk),
     .ce    (ce[4]),
+    .test_enable (scan_en),
     .we    (we[4]),
     .addr  (rd_next.stream),
     .wdata (rd_next.data),
@@ -102,6 +108,7 @@ module iommu_window
   sram_256x64 u_subwin3 (
     .clk   (clk),
     .ce    (ce[5]),
+    .test_enable (scan_en),
     .we    (we[5]),
     .addr  (rd_next.stream),
     .wdata (rd_next.data),
