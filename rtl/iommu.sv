@@ -95,6 +95,7 @@ module iommu
   // pipeline
   logic                  hold_next;
   logic                  rd_want;
+  logic [7:0]            head_set;
   logic                  rd_load;
   op_t                   rd_next;
   op_t                   rd_op;
@@ -211,6 +212,7 @@ module iommu
     .sweep_issue       (sweep_issue),
     .rd_want           (rd_want),
     .rd_next           (rd_next),
+    .head_set          (head_set),
     .rd_load           (rd_load),
     .rd_op             (rd_op)
   );
@@ -242,6 +244,11 @@ module iommu
     .rd_want            (rd_want),
     .rd_next            (rd_next),
     .rd_op              (rd_op),
+    .head_set           (head_set),
+    .sweep_step         (sweep_step),
+    .replay_issue       (replay_issue),
+    .sweep_issue        (sweep_issue),
+    .sweep_start        (sweep_start),
     .check_cause        (check_cause),
     .paged              (paged),
     .linear_key         (linear_key),

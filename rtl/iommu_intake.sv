@@ -54,6 +54,7 @@ module iommu_intake
   // rd stage
   output logic                  rd_want,
   output op_t                   rd_next,
+  output logic [7:0]            head_set,
   output logic                  rd_load,
   output op_t                   rd_op
 );
@@ -66,6 +67,7 @@ module iommu_intake
     logic [7:0]  len;
     logic        ordered;
     logic [63:0] data;
+    logic [7:0]  set;
   } request_t;
 
   (* keep = "true" *) logic hold;
@@ -111,6 +113,7 @@ module iommu_intake
       word.len <= req_len;
       word.ordered <= req_ordered;
       word.data <= req_data;
+      word.set <= req_addr[19:12] ^ req_stream;
     end
 
     assign skid[i] = word;
@@ -135,6 +138,7 @@ module iommu_intake
   // no transfer at an edge at which the synchronized reset clears the skid
   assign req_ready = ready && rst_pin_n && rst_n;
   assign head = skid[read_ptr];
+  assign head_set = head.set;
   assign head_valid = count != 2'd0;
 
   // issue conditions
@@ -197,7 +201,7 @@ module iommu_intake
       rd_next.len = head.len;
       rd_next.ordered = head.ordered;
       rd_next.data = head.data;
-      rd_next.set = head.addr[19:12] ^ head.stream;
+      rd_next.set = head.set;
       if (pick_sweep) begin
         rd_next.sweep = 1'b1;
         rd_next.sweep_all = head.data[1];

@@ -18,6 +18,11 @@ module iommu_tlb
   input  op_t          rd_next,
   // verilator lint_on UNUSEDSIGNAL
   input  op_t          rd_op,
+  input  logic [7:0]   head_set,
+  input  logic [7:0]   sweep_step,
+  input  logic         replay_issue,
+  input  logic         sweep_issue,
+  input  logic         sweep_start,
 
   // window results in CMP
   input  logic [2:0]   check_cause,
@@ -103,6 +108,9 @@ module iommu_tlb
   // it enters rd itself), so a way that is not read is never used. A walked
   // replay takes its outcome from the walk result, and a sweep of all
   // streams clears by the valid bits alone.
+  // The valid bits are looked up by the source of the op rather than by
+  // rd_next.set, so that the gates' enables start from the skid's set flops
+  // and the sweep counter. A replay reads every way, which is rare.
   logic [3:0]  way_ce;
   logic [3:0]  way_we;
   tlb_word_t   way_word [4];
@@ -111,7 +119,18 @@ module iommu_tlb
 
   assign lookup_load = load && ((rd_next.xlate && !rd_next.has_walk) || rd_next.inv_page
                                 || (rd_next.sweep && !rd_next.sweep_all));
-  assign lookup_valid_next = valid[rd_next.set];
+
+  always_comb begin
+    if (replay_issue) begin
+      lookup_valid_next = 4'b1111;
+    end else if (sweep_issue) begin
+      lookup_valid_next = valid[sweep_step];
+    end else if (sweep_start) begin
+      lookup_valid_next = valid[0];
+    end else begin
+      lookup_valid_next = valid[head_set];
+    end
+  end
 
   for (genvar w = 0; w < 4; w++) begin : g_enable
     assign way_we[w] = fill_load && victim == 2'(w);
