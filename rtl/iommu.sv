@@ -95,7 +95,8 @@ module iommu
   // pipeline
   logic                  hold_next;
   logic                  rd_want;
-  logic [7:0]            head_set;
+  logic [7:0]            skid_set [2];
+  logic                  head_entry;
   logic                  rd_load;
   op_t                   rd_next;
   op_t                   rd_op;
@@ -212,7 +213,8 @@ module iommu
     .sweep_issue       (sweep_issue),
     .rd_want           (rd_want),
     .rd_next           (rd_next),
-    .head_set          (head_set),
+    .skid_set          (skid_set),
+    .head_entry        (head_entry),
     .rd_load           (rd_load),
     .rd_op             (rd_op)
   );
@@ -244,7 +246,8 @@ module iommu
     .rd_want            (rd_want),
     .rd_next            (rd_next),
     .rd_op              (rd_op),
-    .head_set           (head_set),
+    .skid_set           (skid_set),
+    .head_entry         (head_entry),
     .sweep_step         (sweep_step),
     .replay_issue       (replay_issue),
     .sweep_issue        (sweep_issue),

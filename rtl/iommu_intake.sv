@@ -54,7 +54,8 @@ module iommu_intake
   // rd stage
   output logic                  rd_want,
   output op_t                   rd_next,
-  output logic [7:0]            head_set,
+  output logic [7:0]            skid_set [2],
+  output logic                  head_entry,
   output logic                  rd_load,
   output op_t                   rd_op
 );
@@ -138,7 +139,9 @@ module iommu_intake
   // no transfer at an edge at which the synchronized reset clears the skid
   assign req_ready = ready && rst_pin_n && rst_n;
   assign head = skid[read_ptr];
-  assign head_set = head.set;
+  assign skid_set[0] = skid[0].set;
+  assign skid_set[1] = skid[1].set;
+  assign head_entry = read_ptr;
   assign head_valid = count != 2'd0;
 
   // issue conditions

@@ -18,7 +18,8 @@ module iommu_tlb
   input  op_t          rd_next,
   // verilator lint_on UNUSEDSIGNAL
   input  op_t          rd_op,
-  input  logic [7:0]   head_set,
+  input  logic [7:0]   skid_set [2],
+  input  logic         head_entry,
   input  logic [7:0]   sweep_step,
   input  logic         replay_issue,
   input  logic         sweep_issue,
@@ -110,12 +111,17 @@ module iommu_tlb
   // streams clears by the valid bits alone.
   // The valid bits are looked up by the source of the op rather than by
   // rd_next.set, so that the gates' enables start from the skid's set flops
-  // and the sweep counter. A replay reads every way, which is rare.
+  // and the sweep counter, and each skid entry has its own lookup ahead of
+  // the head select. A replay reads every way, which is rare.
   logic [3:0]  way_ce;
   logic [3:0]  way_we;
   tlb_word_t   way_word [4];
   logic        lookup_load;
   logic [3:0]  lookup_valid_next;
+  logic [3:0]  skid_valid [2];
+
+  assign skid_valid[0] = valid[skid_set[0]];
+  assign skid_valid[1] = valid[skid_set[1]];
 
   assign lookup_load = load && ((rd_next.xlate && !rd_next.has_walk) || rd_next.inv_page
                                 || (rd_next.sweep && !rd_next.sweep_all));
@@ -128,7 +134,7 @@ module iommu_tlb
     end else if (sweep_start) begin
       lookup_valid_next = valid[0];
     end else begin
-      lookup_valid_next = valid[head_set];
+      lookup_valid_next = skid_valid[head_entry];
     end
   end
 
