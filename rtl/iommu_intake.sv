@@ -118,6 +118,7 @@ module iommu_intake
     end
 
     assign skid[i] = word;
+    assign skid_set[i] = word.set;
   end
 
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
@@ -139,8 +140,6 @@ module iommu_intake
   // no transfer at an edge at which the synchronized reset clears the skid
   assign req_ready = ready && rst_pin_n && rst_n;
   assign head = skid[read_ptr];
-  assign skid_set[0] = skid[0].set;
-  assign skid_set[1] = skid[1].set;
   assign head_entry = read_ptr;
   assign head_valid = count != 2'd0;
 
