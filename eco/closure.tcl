@@ -1,7 +1,7 @@
 # Timing closure ECO on the routed base (5_route.odb, fillers placed)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(PROJECT_DIR)/eco/load_routed.tcl
 source $::env(PROJECT_DIR)/eco/route_changed.tcl
 
 foreach var {CLOSURE_RESULTS CLOSURE_REPORT CLOSURE_SETUP_MARGIN CLOSURE_HOLD_MARGIN
@@ -22,7 +22,7 @@ proc note {text} {
   puts "closure: $text"
 }
 
-set_propagated_clock [all_clocks]
+load_routed $::env(CLOSURE_SPEF)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }

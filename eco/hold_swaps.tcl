@@ -19,7 +19,7 @@
 # registers' mean clock arrival, where this session does not.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(PROJECT_DIR)/eco/load_routed.tcl
 
 foreach var {HOLD_SWAP_SPEF HOLD_SWAP_MARGIN HOLD_SWAP_SETUP_MARGIN HOLD_SWAP_REPORT} {
   if {![info exists ::env($var)]} {
@@ -34,10 +34,7 @@ proc note {text} {
   puts "hold swaps: $text"
 }
 
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HOLD_SWAP_SPEF)
-}
+load_routed $::env(HOLD_SWAP_SPEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
 # Times are in the libraries' unit, ps

@@ -66,6 +66,9 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Each SRAM's clock gate goes beside the SRAM's clock pin before legalizing.
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/macro_gates.tcl
+
 # Scan chains are stitched by location after detailed placement. Stitched
 # after the first global placement, the chain nets pulled the flops into
 # strips and the placed core_clk WNS fell from -26 to -168 ps.

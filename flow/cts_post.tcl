@@ -1,4 +1,4 @@
-# Clock tree: SRAM clock pins onto register leaves, budgets from the tree, repair
+# Clock tree: SRAM clock gates onto register leaves, budgets from the tree, repair
 
 source $::env(FLOW_DIR)/scan_reorder.tcl
 source $::env(FLOW_DIR)/scan_in_buffers.tcl
@@ -64,8 +64,8 @@ if {[llength $leaves] == 0} {
   utl::error FLW 932 "No free core_clk leaf net was found."
 }
 
-# Each SRAM clock pin joins the nearest free leaf
-foreach pin $::sram_clock_pins {
+# Each SRAM's clock gate joins the nearest free leaf
+foreach pin $::sram_gate_clock_pins {
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -119,9 +119,10 @@ place_column [lrange $pointer_ways 0 0] $pointer_west $pointer_y MY $halo $y_gri
 place_column [lrange $pointer_ways 1 1] [snap [expr {$pointer_east - $pointer_width}] $core_left $site_width] \
   $pointer_y R0 $halo $y_grid 0
 
-# Whitespace for the late change: a soft blockage, which keeps the placer
-# out and the legalizer's taps in, north-east of the band where the ORD stage
-# of the miss buffer lands
+# Whitespace for a late change: a soft blockage north-east of the band,
+# between way 3 and the egress buffer, which keeps the global placer out and
+# lets the legalizer in. The miss buffer's ORD logic stands about 150 um
+# further west, by the sub-window pin channels.
 set way_east [expr {[[[lindex $ways 3] getBBox] xMax] / double($dbu)}]
 set whitespace_west [expr {$way_east + 2 * $halo}]
 set whitespace_south [expr {$band_top + 2 * $halo}]

@@ -106,7 +106,7 @@ flow-closure: flow-final
 
 $(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.spef $(PROJECT_DIR)/eco/closure.tcl \
 		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl \
-		$(PROJECT_DIR)/eco/hold_swaps.tcl
+		$(PROJECT_DIR)/eco/hold_swaps.tcl $(PROJECT_DIR)/eco/load_routed.tcl
 	mkdir -p $(CLOSURE_RESULTS)
 	rm -f $(CLOSURE_RESULTS)/5_route.odb
 	CLOSURE_RESULTS=$(CLOSURE_RESULTS) CLOSURE_REPORT=$(CLOSURE_RESULTS)/closure.txt \
@@ -211,3 +211,15 @@ check-scan-selftest: flow-place
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# SRAM clock latency and skew to the flops around each SRAM, at SS and FF
+MACRO_DB ?= $(FLOW_RESULTS)/4_cts.odb
+MACRO_SPEF ?=
+MACRO_REPORT ?= $(FLOW_CHECKS)/macro_clocks.txt
+.PHONY: macro-clocks
+macro-clocks:
+	mkdir -p $(dir $(MACRO_REPORT))
+	set -o pipefail; for corner in slow fast; do \
+	  MACRO_DB=$(MACRO_DB) MACRO_SPEF=$(MACRO_SPEF) MACRO_CORNER=$$corner \
+	    $(OPENROAD) $(PROJECT_DIR)/scripts/macro_clocks.tcl 2>&1 | grep -v -e '^\[WARNING STA-1212\]' -e '^\[WARNING STA-1010\]' || exit 1; \
+	done | tee $(MACRO_REPORT)
