@@ -373,19 +373,35 @@ SRAM access
 
 Every SRAM access belongs to the op that enters ``rd`` at that edge. All
 enables are low in a cycle in which nothing issues, including every cycle with
-``hold`` high, and a macro's ``rd_out`` then keeps its last value.
+``hold`` high, and a macro's ``rd_out`` then keeps its last value. A way is
+read only where CMP can use its word, so its valid bit (read from the flops
+at the same edge) must be set.
 
-======================  =======================================================
-Op                      Macros
-======================  =======================================================
-translation, replay     read all ten lookup macros (descriptor and sub-windows
-                        at the stream, ways at the set)
-fill                    write the victim way at the set
-configuration write     write the addressed word (registers 0 to 5)
-configuration read      read the addressed word (registers 0 to 5)
-invalidation (page,     read the four ways at the set
-sweep step)
-======================  =======================================================
+=======================  =======================================================
+Op                       Macros
+=======================  =======================================================
+translation, replay      read the six window macros at the stream and each
+without a walk result    valid way at the set
+replay with a walk       read the six window macros at the stream
+result
+fill                     write the victim way at the set
+configuration write      write the addressed word (registers 0 to 5)
+configuration read       read the addressed word (registers 0 to 5)
+page invalidation,       read each valid way at the set
+stream sweep step
+sweep step of all        none (the valid bits alone are cleared)
+streams
+=======================  =======================================================
+
+A way that is not read keeps an old word in ``rd_out``, which CMP never uses:
+every use of a word is qualified by the way's valid bit as read one edge
+later, and between the two edges a valid bit can only be cleared, since a
+fill sets one only at the edge at which it enters ``rd`` itself.
+
+Each macro wrapper clocks its macro through a clock gate of its own, enabled
+by the macro's ``ce`` and opened by ``scan_en`` in shift, so a macro sees a
+clock edge only at an access. This saves the macro clock pin's internal power
+at every other edge (section Power).
 
 The fill's victim is chosen at issue: the lowest invalid way of the set, else
 the pseudo-LRU way. Its valid bit is set and the pseudo-LRU state points away
@@ -714,23 +730,23 @@ The change is applied to the base revision's final database by
 ``eco/strict_reads.tcl`` (``make flow-eco``). Against that start database
 the ECO database keeps these targets:
 
-==============================  ==============================================
-Item                            Target
-==============================  ==============================================
-cells added, moved or swapped   at most 1% of the start's cells (fill cells
-                                not counted)
-macros                          place and orientation unchanged
-unchanged cells                 place, orientation and master unchanged; a
-                                start cell may change only its threshold
-                                flavour (same footprint and pins), and then
-                                counts toward the 1%
-clock tree                      every clock cell and net of the start stays,
-                                with its driver and sinks; only the change's
-                                new flops join existing leaves
-ports, pins, pin order, outline unchanged
-scan                            every chain still shifts, with the new flops
-                                in it
-==============================  ==============================================
+=================================  ==============================================
+Item                               Target
+=================================  ==============================================
+cells added, moved or swapped      at most 1% of the start's cells (fill cells
+                                   not counted)
+macros                             place and orientation unchanged
+unchanged cells                    place, orientation and master unchanged; a
+                                   start cell may change only its threshold
+                                   flavour (same footprint and pins), and then
+                                   counts toward the 1%
+clock tree                         every clock cell and net of the start stays,
+                                   with its driver and sinks; only the change's
+                                   new flops join existing leaves
+ports, pins, pin order, outline    unchanged
+scan                               every chain still shifts, with the new flops
+                                   in it
+=================================  ==============================================
 
 ``make eco-targets`` measures the first four rows (``scripts/eco_targets.py``
 on snapshots of both databases) and runs the scan shift simulation on the ECO

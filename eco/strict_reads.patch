@@ -4,7 +4,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
 
 --- a/rtl/iommu.sv
 +++ b/rtl/iommu.sv
-@@ -110,6 +110,8 @@
+@@ -112,6 +112,8 @@
    logic [7:0]            desc_stash;
    logic [1:0]            desc_cache;
    logic [27:0]           desc_root;
@@ -13,7 +13,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    logic [27:0]           linear_ppn;
    logic [63:0]           config_data;
  
-@@ -229,6 +231,7 @@
+@@ -234,6 +236,7 @@
      .desc_stash  (desc_stash),
      .desc_cache  (desc_cache),
      .desc_root   (desc_root),
@@ -21,7 +21,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .linear_ppn  (linear_ppn),
      .config_data (config_data)
    );
-@@ -247,6 +250,7 @@
+@@ -259,6 +262,7 @@
      .desc_stash         (desc_stash),
      .desc_cache         (desc_cache),
      .desc_root          (desc_root),
@@ -29,7 +29,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .linear_ppn         (linear_ppn),
      .config_data        (config_data),
      .fill_set           (fill_set),
-@@ -257,6 +261,7 @@
+@@ -269,6 +273,7 @@
      .pc_clear_all       (pc_clear_all),
      .cmp_op             (cmp_op),
      .sel_op             (sel_op),
@@ -37,7 +37,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .sel_result         (sel_result)
    );
  
-@@ -269,6 +274,7 @@
+@@ -281,6 +286,7 @@
      .hold_next       (hold_next),
      .cmp_op          (cmp_op),
      .sel_op          (sel_op),
@@ -85,7 +85,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    // merge with a walk of the same page
 --- a/rtl/iommu_tlb.sv
 +++ b/rtl/iommu_tlb.sv
-@@ -26,6 +26,7 @@
+@@ -33,6 +33,7 @@
    input  logic [7:0]   desc_stash,
    input  logic [1:0]   desc_cache,
    input  logic [27:0]  desc_root,
@@ -93,7 +93,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    input  logic [27:0]  linear_ppn,
    input  logic [63:0]  config_data,
  
-@@ -40,6 +41,7 @@
+@@ -47,6 +48,7 @@
    // later stages
    output op_t          cmp_op,
    output op_t          sel_op,
@@ -101,7 +101,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    output sel_result_t  sel_result
  );
  
-@@ -357,6 +359,21 @@
+@@ -398,6 +400,21 @@
      sel_op.valid = sel_valid;
    end
  
@@ -125,7 +125,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    logic touch_load;
 --- a/rtl/iommu_window.sv
 +++ b/rtl/iommu_window.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    output logic [7:0]  desc_stash,
    output logic [1:0]  desc_cache,
    output logic [27:0] desc_root,
@@ -133,7 +133,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    output logic [27:0] linear_ppn,
    output logic [63:0] config_data
  );
-@@ -201,6 +202,7 @@
+@@ -208,6 +209,7 @@
    assign desc_stash = desc_lo[55:48];
    assign desc_cache = desc_lo[57:56];
    assign desc_root = desc_hi[55:28];
