@@ -1092,13 +1092,16 @@ wire estimates for M5. The builder left leaves whose sinks spread over up to
 152 um, and their wire alone broke the 60 ps clock slew limit at TT, so
 ``flow/clock_leaf_split.tcl`` splits every leaf whose sinks span more than
 30 um (half the perimeter of their box) into halves of equal count, each
-with its own copy of the leaf buffer at the centre of its sinks. The tree builder puts macro clock pins on a tree of
-their own, which would clock the SRAMs well before the flops that read them.
-``flow/cts_pre.tcl`` therefore takes the twelve SRAM clock pins off the net,
-and ``flow/cts_post.tcl`` hangs each on the nearest ungated core_clk leaf
-once the tree is built, so an SRAM is clocked with the flops around it. The
-clock gates sit on a tree of their own, and the builder balances the gated
-flops against the free ones. The fabric_clk tree serves only the walk bridge
+with its own copy of the leaf buffer at the centre of its sinks. Each SRAM
+is clocked through a clock gate of its own, placed beside the SRAM's clock
+pin (section Power). The tree builder would put these gates on a tree of
+their own, which would clock the SRAMs well before the flops that read
+them. ``flow/cts_pre.tcl`` therefore takes the twelve gates' clock pins off
+the net, and ``flow/cts_post.tcl`` hangs each on the nearest ungated
+core_clk leaf once the tree is built, so an SRAM is clocked with the flops
+around it, one gate delay (55 ps at SS) later. The other clock gates sit on
+a tree of their own, and the builder balances the gated flops against the
+free ones. The fabric_clk tree serves only the walk bridge
 and the fabric half of the two FIFOs in the north-east. Nets of either tree
 that drive no register are trunks and get a rule of double spacing. Their
 width stays at the layer's minimum, because the kit's width table allows
@@ -1122,8 +1125,69 @@ routed database unchanged.
 After the tree, ``cts_post.tcl`` sets ``clock_tree_built``, reads the SDC
 again so that the port budgets count from the registers' mean arrival, and
 repairs setup and hold at the slow and fast corners together, with 10 ps of
-hold margin. ``scripts/clock_report.tcl`` gives the insertion delay, skew and
-the port registers' largest offset from the mean at each corner.
+hold margin. ``make macro-clocks`` (``scripts/macro_clocks.tcl``) gives each
+SRAM's clock latency and gate, and the skew to the flops around it.
 
 The flow is flat, so sign-off's own timing is the flat timing and no separate
 flat-timing script is needed.
+
+Power
+-----
+
+The specification's target for release 1.1 is at most 50 mW at TT on the
+bench's workload run, for both revisions, measured by sign-off on the routed
+block. Release 1.0.1 drew 65.67 mW. The workload accepts 1,436 requests in
+6,660 core_clk cycles, and sign-off adds a fixed power to each SRAM (2.5,
+1.8 and 1.2 mW by size, 23.2 mW in all) whatever the SRAM does.
+
+Most of the rest was the SRAMs' clock pins. Their Liberty charges 1.345 pJ
+at every clock edge, with no condition on ``ce_in``, so each SRAM drew
+2.29 mW (27.5 mW for the twelve) although together they were enabled on
+only 35% of their edges (``runs/power-baseline.rst``). Each SRAM wrapper
+therefore clocks its SRAM through a clock gate on its own ``ce``, and the
+cache ways are read only where CMP uses the word (section SRAM access). The
+way reads were the worst case, because 91% of them fell on invalid ways and
+seven sweeps of 256 steps made up half of the cycles with the ways enabled.
+
+======================  =============  ==========  ============================
+Category                1.0.1 (mW)     Budget      Where the saving comes from
+======================  =============  ==========  ============================
+SRAM, fixed             23.20          23.20       none (specification)
+SRAM clock pins         27.47          5.0         gates on ``ce`` (-17.9),
+                                                   way reads (-4.7)
+SRAM leakage            1.55           1.55
+clock tree and gates    5.58           6.0         12 more gates, more leaves
+flops                   5.74           5.8
+combinational           2.11           2.5         valid lookups for the enables
+total                   65.66          44.0        target 50.0
+======================  =============  ==========  ============================
+
+The 1.0.1 column is sign-off's ``power/instances.tsv`` of the 1.0.1 rebuild.
+The saving of the gates alone was estimated from the duty of each SRAM's
+``ce`` (``make power-duty``), and the way reads from the same count after
+the change: the gated SRAMs see 14,238 of their 79,920 edges on the
+workload. ``make power-estimate`` then measured 43.79 mW on the clock-tree
+netlist of the frozen RTL (SRAM clock pins 4.91 mW, clock 6.00,
+sequential 5.75, combinational 2.39), which leaves 6.2 mW of margin. Sign-off
+figures of the routed block are in the table of runs.
+
+Each gate is the kit's ICGx1 in the RTL, as the bench models it. The flow
+sizes it to ICGx5 and places it beside its SRAM's clock pin
+(``flow/macro_gates.tcl``), since ICGx1 drives the 25 fF pin with a slew of
+151 ps at TT, over the 60 ps limit. The gate's enable is set up against the
+gate's own clock, which arrives before the SRAM's by the gate's delay, and
+the cache ways' enables now start from registers: each skid entry keeps the
+set of its request, each entry looks up its set's valid bits, and the head
+select comes last. ``make macro-clocks`` reports each gate's worst enable
+path at SS, with each SRAM's clock latency and its skew to the flops that
+launch into it and capture from it.
+
+Further savings were weighed and left out. The cache's valid and
+pseudo-LRU bits and the window's written masks are 3,070 flops that load
+only on fills, touches, clears and configuration writes but are clocked at
+every edge, about 3.2 mW of flop clock power. Gating them in groups would
+save most of it, for some 20 more clock gates and their enable paths, and
+the target holds without it. Only one of the four sub-windows that a
+translation reads is used, but which one depends on the descriptor read in
+the same cycle, so choosing it earlier would need a copy of each stream's
+window size in 1,536 flops.
