@@ -334,3 +334,82 @@ after release 1.0. The findings H1 to H5 change no signed-off layout.
        delivered change places its cells by connection. The floorplan stays.
      - the trial held in the blockage, ordering loop -909.1 ps
        (``runs/eco-trial.rst``)
+
+Power recovery
+--------------
+
+Release 1.1 adds the specification's power target of 50 mW at TT on the
+workload. The plan's power section was read again against these cases
+before the flow ran on the new RTL, and the rows P1 to P7 came out of it or
+out of the runs that followed (``runs/power-baseline.rst``,
+``runs/power-recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every SRAM draws 2.29 mW of clock-pin power at every edge, accessed
+       or not: 27.5 of 65.66 mW, with the twelve enabled on 35% of edges.
+     - high
+     - Each SRAM wrapper clocks its SRAM through a clock gate on its own
+       ``ce``, opened by ``scan_en`` in shift.
+     - ``make power-duty`` (clock edges at the pins equal the ``ce`` count);
+       ``make trace-compare`` (every output equal to 1.0.1 on every edge of
+       all 11 runs); sign-off power
+   * - P2
+     - The cache ways are enabled on 56% to 60% of edges, 2.6 times the
+       accepted requests; 91% of the reads land on invalid ways, and sweeps
+       of all streams and walked replays read words that are never used.
+     - high
+     - A way is read only for an op that uses its word and only where its
+       valid bit is set. Between the enable and CMP a valid bit can only be
+       cleared, so an unread way's word is never used.
+     - ``make power-duty`` (way reads from 15,196 to 1,611);
+       ``make trace-compare``; sign-off mutants and coverage
+   * - P3
+     - A stale word in an unread way could be compared if its valid bit
+       were set between the edge that skipped the read and CMP.
+     - high
+     - Only a fill sets a valid bit, at the edge at which the fill itself
+       enters ``rd``, so no other op can enter at that edge. No assertion
+       checks this in the RTL; the argument stands in the plan.
+     - ``make trace-compare`` on all 11 runs, including the random runs
+       and ``core_reset``
+   * - P4
+     - The kit's ICGx1 drives an SRAM clock pin of 25 fF with a slew of
+       151 ps at TT, over the 60 ps clock slew limit, and adds 152 ps of
+       delay at SS.
+     - high
+     - The flow sizes each SRAM's gate to ICGx5 (35 ps of slew, 55 ps of
+       delay) and places it beside the clock pin.
+     - placed-block measurement in ``flow/macro_gates.tcl``; sign-off
+       clocks
+   * - P5
+     - The cache gates' enable paths started at the skid read pointer and
+       ran through the set XOR, the op select and a 256-way lookup of valid
+       bits, and missed by up to 12 ps at SS at the clock tree.
+     - high
+     - Each skid entry keeps its request's set in flops and has its own
+       lookup, and the head select comes last.
+     - ``make macro-clocks`` (worst enable path of each gate at SS);
+       sign-off slack
+   * - P6
+     - Icarus 13 aborts on a member select of an element of an unpacked
+       struct array, so the four-state check could not compile the RTL.
+     - medium
+     - The skid entry's set is taken inside the skid's generate loop.
+     - ``make fourstate``
+   * - P7
+     - The closure stage's timing view kept the port budgets' reference
+       register chosen before the route, 7.3 ps early at FF (finding H4).
+     - medium
+     - The closure stage and its hold swaps read the flow SDC after the
+       routed parasitics (``eco/load_routed.tcl``).
+     - closure report against sign-off on the port hold paths
+       (``runs/power-recovery.rst``)

@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-frozen=${ECO_BASE_COMMIT:-eb8e5d2}
+frozen=${ECO_BASE_COMMIT:-c20d733}
 working_rtl=${ECO_CHECK_RTL:-rtl}
 build=${1:-build/eco/base_unchanged}
 nldm=${FLOW_HOME:-/nonexistent}/platforms/asap7/lib/NLDM
