@@ -96,8 +96,9 @@ CLOSURE_VT_HOLD_MARGIN ?= 40
 CLOSURE_HOLD_SWAP_MARGIN ?= 5
 CLOSURE_HOLD_SWAP_SETUP_MARGIN ?= 40
 # registers whose launch into an SRAM pin missed hold at FF in sign-off
-# (eco/closure.tcl): they and their clock path to the gate go to RVT
-CLOSURE_HOLD_REGISTERS ?= u_intake.g_skid[1].word[1]
+# (eco/closure.tcl): they and their clock path to the gate go to RVT. The
+# skid word's data bit 1 is word[9] since the set took the low eight bits.
+CLOSURE_HOLD_REGISTERS ?= u_intake.g_skid[1].word[9]
 ORFS_CLOSURE = $(call ORFS_AT,$(CLOSURE_VARIANT))
 
 .PHONY: flow-closure flow-closure-final
