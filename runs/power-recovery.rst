@@ -97,7 +97,7 @@ pseudo-LRU and CMP flops, none of whose paths the change touched: in 1.0.1
 they had 69 to 150 ps to spare. The three 256-way lookups of the valid
 bits (the sweep counter's and one for each skid entry) add some 3,000
 cells with fan-out trees across the valid array, and the array's wires
-grew with them (618 mm against 522 mm at global route). The tree's
+grew with them (616 mm against 522 mm at global route). The tree's
 placement estimate did not show it.
 
 A cheaper enable keeps most of the saving. A way that holds no valid
