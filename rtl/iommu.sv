@@ -95,8 +95,6 @@ module iommu
   // pipeline
   logic                  hold_next;
   logic                  rd_want;
-  logic [7:0]            skid_set [2];
-  logic                  head_entry;
   logic                  rd_load;
   op_t                   rd_next;
   op_t                   rd_op;
@@ -213,8 +211,6 @@ module iommu
     .sweep_issue       (sweep_issue),
     .rd_want           (rd_want),
     .rd_next           (rd_next),
-    .skid_set          (skid_set),
-    .head_entry        (head_entry),
     .rd_load           (rd_load),
     .rd_op             (rd_op)
   );
@@ -246,12 +242,6 @@ module iommu
     .rd_want            (rd_want),
     .rd_next            (rd_next),
     .rd_op              (rd_op),
-    .skid_set           (skid_set),
-    .head_entry         (head_entry),
-    .sweep_step         (sweep_step),
-    .replay_issue       (replay_issue),
-    .sweep_issue        (sweep_issue),
-    .sweep_start        (sweep_start),
     .check_cause        (check_cause),
     .paged              (paged),
     .linear_key         (linear_key),

@@ -54,8 +54,6 @@ module iommu_intake
   // rd stage
   output logic                  rd_want,
   output op_t                   rd_next,
-  output logic [7:0]            skid_set [2],
-  output logic                  head_entry,
   output logic                  rd_load,
   output op_t                   rd_op
 );
@@ -68,7 +66,6 @@ module iommu_intake
     logic [7:0]  len;
     logic        ordered;
     logic [63:0] data;
-    logic [7:0]  set;
   } request_t;
 
   (* keep = "true" *) logic hold;
@@ -114,11 +111,9 @@ module iommu_intake
       word.len <= req_len;
       word.ordered <= req_ordered;
       word.data <= req_data;
-      word.set <= req_addr[19:12] ^ req_stream;
     end
 
     assign skid[i] = word;
-    assign skid_set[i] = word.set;
   end
 
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
@@ -140,7 +135,6 @@ module iommu_intake
   // no transfer at an edge at which the synchronized reset clears the skid
   assign req_ready = ready && rst_pin_n && rst_n;
   assign head = skid[read_ptr];
-  assign head_entry = read_ptr;
   assign head_valid = count != 2'd0;
 
   // issue conditions
@@ -203,7 +197,7 @@ module iommu_intake
       rd_next.len = head.len;
       rd_next.ordered = head.ordered;
       rd_next.data = head.data;
-      rd_next.set = head.set;
+      rd_next.set = head.addr[19:12] ^ head.stream;
       if (pick_sweep) begin
         rd_next.sweep = 1'b1;
         rd_next.sweep_all = head.data[1];

@@ -18,12 +18,6 @@ module iommu_tlb
   input  op_t          rd_next,
   // verilator lint_on UNUSEDSIGNAL
   input  op_t          rd_op,
-  input  logic [7:0]   skid_set [2],
-  input  logic         head_entry,
-  input  logic [7:0]   sweep_step,
-  input  logic         replay_issue,
-  input  logic         sweep_issue,
-  input  logic         sweep_start,
 
   // window results in CMP
   input  logic [2:0]   check_cause,
@@ -103,44 +97,44 @@ module iommu_tlb
   // ways
   // A way is read only where CMP uses its word: for a translation that has
   // no walk result yet, a page invalidation or a stream sweep step, and only
-  // if the way's valid bit is set. CMP qualifies every use of a word by the
-  // valid bit that it reads one edge later, and between the two edges a
-  // valid bit can only be cleared (a fill sets one only at the edge at which
-  // it enters rd itself), so a way that is not read is never used. A walked
-  // replay takes its outcome from the walk result, and a sweep of all
-  // streams clears by the valid bits alone.
-  // The valid bits are looked up by the source of the op rather than by
-  // rd_next.set, so that the gates' enables start from the skid's set flops
-  // and the sweep counter, and each skid entry has its own lookup ahead of
-  // the head select. A replay reads every way, which is rare.
+  // if the way holds a valid entry in some set. The flops below give that a
+  // cycle late, so the way that the last fill wrote is added to it. CMP
+  // qualifies every use of a word by the valid bit that it reads one edge
+  // later, and between the two edges a valid bit can only be cleared, so a
+  // way that is not read is never used. A walked replay takes its outcome
+  // from the walk result, and a sweep of all streams clears by the valid
+  // bits alone.
   logic [3:0]  way_ce;
   logic [3:0]  way_we;
   tlb_word_t   way_word [4];
   logic        lookup_load;
-  logic [3:0]  lookup_valid_next;
-  logic [3:0]  skid_valid [2];
+  logic [3:0]  way_holds;
+  logic [3:0]  way_occupied;
+  logic [3:0]  way_filled;
 
-  assign skid_valid[0] = valid[skid_set[0]];
-  assign skid_valid[1] = valid[skid_set[1]];
+  always_comb begin
+    way_holds = '0;
+    for (int s = 0; s < 256; s++) begin
+      way_holds = way_holds | valid[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      way_occupied <= '0;
+      way_filled <= '0;
+    end else begin
+      way_occupied <= way_holds;
+      way_filled <= way_we;
+    end
+  end
 
   assign lookup_load = load && ((rd_next.xlate && !rd_next.has_walk) || rd_next.inv_page
                                 || (rd_next.sweep && !rd_next.sweep_all));
 
-  always_comb begin
-    if (replay_issue) begin
-      lookup_valid_next = 4'b1111;
-    end else if (sweep_issue) begin
-      lookup_valid_next = valid[sweep_step];
-    end else if (sweep_start) begin
-      lookup_valid_next = valid[0];
-    end else begin
-      lookup_valid_next = skid_valid[head_entry];
-    end
-  end
-
   for (genvar w = 0; w < 4; w++) begin : g_enable
     assign way_we[w] = fill_load && victim == 2'(w);
-    assign way_ce[w] = (lookup_load && lookup_valid_next[w]) || way_we[w];
+    assign way_ce[w] = (lookup_load && (way_occupied[w] || way_filled[w])) || way_we[w];
   end
 
   sram_256x128 u_way0 (
