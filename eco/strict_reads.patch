@@ -4,7 +4,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
 
 --- a/rtl/iommu.sv
 +++ b/rtl/iommu.sv
-@@ -112,6 +112,8 @@
+@@ -110,6 +110,8 @@
    logic [7:0]            desc_stash;
    logic [1:0]            desc_cache;
    logic [27:0]           desc_root;
@@ -13,7 +13,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    logic [27:0]           linear_ppn;
    logic [63:0]           config_data;
  
-@@ -234,6 +236,7 @@
+@@ -230,6 +232,7 @@
      .desc_stash  (desc_stash),
      .desc_cache  (desc_cache),
      .desc_root   (desc_root),
@@ -21,7 +21,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .linear_ppn  (linear_ppn),
      .config_data (config_data)
    );
-@@ -259,6 +262,7 @@
+@@ -249,6 +252,7 @@
      .desc_stash         (desc_stash),
      .desc_cache         (desc_cache),
      .desc_root          (desc_root),
@@ -29,7 +29,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .linear_ppn         (linear_ppn),
      .config_data        (config_data),
      .fill_set           (fill_set),
-@@ -269,6 +273,7 @@
+@@ -259,6 +263,7 @@
      .pc_clear_all       (pc_clear_all),
      .cmp_op             (cmp_op),
      .sel_op             (sel_op),
@@ -37,7 +37,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .sel_result         (sel_result)
    );
  
-@@ -281,6 +286,7 @@
+@@ -271,6 +276,7 @@
      .hold_next       (hold_next),
      .cmp_op          (cmp_op),
      .sel_op          (sel_op),
@@ -85,7 +85,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    // merge with a walk of the same page
 --- a/rtl/iommu_tlb.sv
 +++ b/rtl/iommu_tlb.sv
-@@ -33,6 +33,7 @@
+@@ -27,6 +27,7 @@
    input  logic [7:0]   desc_stash,
    input  logic [1:0]   desc_cache,
    input  logic [27:0]  desc_root,
@@ -93,7 +93,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    input  logic [27:0]  linear_ppn,
    input  logic [63:0]  config_data,
  
-@@ -47,6 +48,7 @@
+@@ -41,6 +42,7 @@
    // later stages
    output op_t          cmp_op,
    output op_t          sel_op,
@@ -101,7 +101,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    output sel_result_t  sel_result
  );
  
-@@ -398,6 +400,21 @@
+@@ -392,6 +394,21 @@
      sel_op.valid = sel_valid;
    end
  

@@ -97,7 +97,9 @@ CLOSURE_HOLD_SWAP_MARGIN ?= 5
 CLOSURE_HOLD_SWAP_SETUP_MARGIN ?= 40
 # registers whose launch into an SRAM pin missed hold at FF in sign-off
 # (eco/closure.tcl): they and their clock path to the gate go to RVT. The
-# skid word's data bit 1 is word[9] since the set took the low eight bits.
+# miss of release 1.0 was word[1] of skid entry 1; word[9] of the same entry
+# takes the same gate and clock buffers to RVT, and is what the 1.1 base was
+# built with.
 CLOSURE_HOLD_REGISTERS ?= u_intake.g_skid[1].word[9]
 ORFS_CLOSURE = $(call ORFS_AT,$(CLOSURE_VARIANT))
 
