@@ -367,18 +367,22 @@ out of the runs that followed (``runs/power-baseline.rst``,
        accepted requests; 91% of the reads land on invalid ways, and sweeps
        of all streams and walked replays read words that are never used.
      - high
-     - A way is read only for an op that uses its word and only where its
-       valid bit is set. Between the enable and CMP a valid bit can only be
-       cleared, so an unread way's word is never used.
-     - ``make power-duty`` (way reads from 15,196 to 1,611);
-       ``make trace-compare``; sign-off mutants and coverage
+     - A way is read only for an op that uses its word, and only if it held
+       a valid entry in some set at the last edge or the last fill wrote
+       it. Between the enable and CMP a valid bit can only be cleared, so
+       an unread way's word is never used.
+     - ``make power-duty`` (way edges from 15,196 to 4,647; ways 2 and 3
+       never clocked on the workload); ``make trace-compare``; sign-off
+       mutants and coverage
    * - P3
      - A stale word in an unread way could be compared if its valid bit
-       were set between the edge that skipped the read and CMP.
+       were set between the edge that skipped the read and CMP, or if the
+       way's occupancy flop, a cycle late, missed a fill.
      - high
      - Only a fill sets a valid bit, at the edge at which the fill itself
-       enters ``rd``, so no other op can enter at that edge. No assertion
-       checks this in the RTL; the argument stands in the plan.
+       enters ``rd``, so no other op can enter at that edge, and the way
+       that the last fill wrote is added to the occupancy flops. No
+       assertion checks this in the RTL; the argument stands in the plan.
      - ``make trace-compare`` on all 11 runs, including the random runs
        and ``core_reset``
    * - P4
@@ -391,19 +395,25 @@ out of the runs that followed (``runs/power-baseline.rst``,
      - placed-block measurement in ``flow/macro_gates.tcl``; sign-off
        clocks
    * - P5
-     - The cache gates' enable paths started at the skid read pointer and
-       ran through the set XOR, the op select and a 256-way lookup of valid
-       bits, and missed by up to 12 ps at SS at the clock tree.
+     - Enabling a way by its valid bit at the op's set put a 256-way lookup
+       into each cache gate's enable path. Kept there (c20d733, with a
+       lookup for each skid entry and one for the sweep counter), the
+       lookups added some 3,000 cells, the routed block missed setup by
+       81.2 ps with the cache's own flops 100 to 200 ps slower than in
+       1.0.1, and the starting utilization rose to 53.8% against 52%.
      - high
-     - Each skid entry keeps its request's set in flops and has its own
-       lookup, and the head select comes last.
-     - ``make macro-clocks`` (worst enable path of each gate at SS);
-       sign-off slack
+     - The enables come from four occupancy flops and the last fill's way
+       (8cdb6d8). Their paths start at flops and pass two gates.
+     - ``make macro-clocks`` (+99 and +119 ps at SS at the clock tree);
+       ``make check-floorplan`` (52.3%); sign-off slack
+       (``runs/power-recovery.rst``)
    * - P6
      - Icarus 13 aborts on a member select of an element of an unpacked
-       struct array, so the four-state check could not compile the RTL.
+       struct array, so the four-state check could not compile the RTL of
+       f02f4a9.
      - medium
-     - The skid entry's set is taken inside the skid's generate loop.
+     - The skid entry's set was taken inside the skid's generate loop
+       (c20d733); 8cdb6d8 has no such select.
      - ``make fourstate``
    * - P7
      - The closure stage's timing view kept the port budgets' reference

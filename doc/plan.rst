@@ -374,20 +374,21 @@ SRAM access
 Every SRAM access belongs to the op that enters ``rd`` at that edge. All
 enables are low in a cycle in which nothing issues, including every cycle with
 ``hold`` high, and a macro's ``rd_out`` then keeps its last value. A way is
-read only where CMP can use its word, so its valid bit (read from the flops
-at the same edge) must be set.
+read only for an op whose word CMP can use, and only if the way may hold a
+valid entry: it held one in some set at the last edge (a flop for each way
+keeps the OR of its 256 valid bits), or the last fill wrote it.
 
 =======================  =======================================================
 Op                       Macros
 =======================  =======================================================
 translation, replay      read the six window macros at the stream and each
-without a walk result    valid way at the set
+without a walk result    occupied way at the set
 replay with a walk       read the six window macros at the stream
 result
 fill                     write the victim way at the set
 configuration write      write the addressed word (registers 0 to 5)
 configuration read       read the addressed word (registers 0 to 5)
-page invalidation,       read each valid way at the set
+page invalidation,       read each occupied way at the set
 stream sweep step
 sweep step of all        none (the valid bits alone are cleared)
 streams
@@ -395,8 +396,13 @@ streams
 
 A way that is not read keeps an old word in ``rd_out``, which CMP never uses:
 every use of a word is qualified by the way's valid bit as read one edge
-later, and between the two edges a valid bit can only be cleared, since a
-fill sets one only at the edge at which it enters ``rd`` itself.
+later, and a way that is not read has no valid bit set at that time. Its
+occupancy flop is clear, so it held no valid entry before the last edge,
+the last edge's fill did not write it, and between that edge and CMP a
+valid bit can only be cleared, since a fill sets one only at the edge at
+which it enters ``rd`` itself. A lookup therefore reads every occupied way,
+whatever its valid bit at the set, and the workload, which fills ways 0
+and 1 only, never reads ways 2 and 3.
 
 Each macro wrapper clocks its macro through a clock gate of its own, enabled
 by the macro's ``ce`` and opened by ``scan_en`` in shift, so a macro sees a
@@ -1144,41 +1150,48 @@ Most of the rest was the SRAMs' clock pins. Their Liberty charges 1.345 pJ
 at every clock edge, with no condition on ``ce_in``, so each SRAM drew
 2.29 mW (27.5 mW for the twelve) although together they were enabled on
 only 35% of their edges (``runs/power-baseline.rst``). Each SRAM wrapper
-therefore clocks its SRAM through a clock gate on its own ``ce``, and the
-cache ways are read only where CMP uses the word (section SRAM access). The
-way reads were the worst case, because 91% of them fell on invalid ways and
-seven sweeps of 256 steps made up half of the cycles with the ways enabled.
+therefore clocks its SRAM through a clock gate on its own ``ce``, and a
+cache way is read only for an op that uses its word and only while the way
+holds some valid entry (section SRAM access). The way reads were the worst
+case, because 91% of them fell on invalid ways and seven sweeps of 256
+steps made up half of the cycles with the ways enabled.
 
 ======================  =============  ==========  ============================
 Category                1.0.1 (mW)     Budget      Where the saving comes from
 ======================  =============  ==========  ============================
 SRAM, fixed             23.20          23.20       none (specification)
-SRAM clock pins         27.47          5.0         gates on ``ce`` (-17.9),
-                                                   way reads (-4.7)
+SRAM clock pins         27.47          6.0         gates on ``ce`` (-17.9),
+                                                   way reads (-3.6)
 SRAM leakage            1.55           1.55
 clock tree and gates    5.58           6.0         12 more gates, more leaves
 flops                   5.74           5.8
-combinational           2.11           2.5         valid lookups for the enables
-total                   65.66          44.0        target 50.0
+combinational           2.11           2.2
+total                   65.66          45.0        target 50.0
 ======================  =============  ==========  ============================
 
 The 1.0.1 column is sign-off's ``power/instances.tsv`` of the 1.0.1 rebuild.
 The saving of the gates alone was estimated from the duty of each SRAM's
 ``ce`` (``make power-duty``), and the way reads from the same count after
-the change: the gated SRAMs see 14,238 of their 79,920 edges on the
-workload. ``make power-estimate`` then measured 43.79 mW on the clock-tree
-netlist of the frozen RTL (SRAM clock pins 4.91 mW, clock 6.00,
-sequential 5.75, combinational 2.39), which leaves 6.2 mW of margin. Sign-off
-figures of the routed block are in the table of runs.
+the change: the gated SRAMs see 17,274 of their 79,920 edges on the
+workload. ``make power-estimate`` then measured 44.32 mW on the clock-tree
+netlist of the frozen RTL (SRAM clock pins 5.95 mW, clock 5.78,
+sequential 5.74, combinational 2.11), which leaves 5.7 mW of margin. On an
+earlier version with the same gates, the estimate at the tree was 43.79 mW
+and sign-off's power of the routed, closed block 43.788 mW
+(``runs/power-recovery.rst``).
 
 Each gate is the kit's ICGx1 in the RTL, as the bench models it. The flow
 sizes it to ICGx5 and places it beside its SRAM's clock pin
 (``flow/macro_gates.tcl``), since ICGx1 drives the 25 fF pin with a slew of
 151 ps at TT, over the 60 ps limit. The gate's enable is set up against the
-gate's own clock, which arrives before the SRAM's by the gate's delay, and
-the cache ways' enables now start from registers: each skid entry keeps the
-set of its request, each entry looks up its set's valid bits, and the head
-select comes last. ``make macro-clocks`` reports each gate's worst enable
+gate's own clock, which arrives before the SRAM's by the gate's delay. The
+cache ways' enables therefore come from registers: a flop for each way
+holds the OR of its 256 valid bits at the last edge, and a second the way
+that the last fill wrote. An earlier version looked up the valid bits at
+the op's set, by skid entry and sweep counter, which read fewer ways but
+added some 3,000 cells, slowed the cache's own paths by 100 to 200 ps after
+routing, and raised the starting utilization to 53.8%, above the 52%
+target. ``make macro-clocks`` reports each gate's worst enable
 path at SS, with each SRAM's clock latency and its skew to the flops that
 launch into it and capture from it.
 

@@ -2,10 +2,11 @@ Power recovery: RTL and clock tree, judged before routing
 =========================================================
 
 The SRAM clock gates and the gated cache-way reads (``runs/power-baseline.rst``
-gives the causes) went through four RTL versions before the freeze at
-``c20d733``. Each was taken through the flow to the clock tree, and its
+gives the causes) went through five RTL versions before the freeze at
+``8cdb6d8``. Each was taken through the flow to the clock tree, and its
 worst enable path, SRAM clocks and power were read there with placement
-parasitics. The bench and ``make trace-compare`` passed on every version,
+parasitics. One of them, ``c20d733``, was routed and closed before its
+starting utilization was found over the target. The bench and ``make trace-compare`` passed on every version,
 with every output equal to release 1.0.1's on every clock edge of all 11
 runs.
 
@@ -22,6 +23,8 @@ Commit     Change                              Tree WNS      Worst gate      Est
 501911a    valid bits looked up by op source   +7.9 / +8.4   -6.3 ps         43.64
 c20d733    each skid entry's own lookup,       +6.2 / +5.4   +17.5 ps        43.79
            head select last
+8cdb6d8    ways by occupancy flops, no         +3.4 / +5.7   +98.7 ps        44.32
+           lookups
 =========  ==================================  ============  ==============  ========
 
 Tree WNS is the flow's own figure after the tree's repair (both corners,
@@ -50,24 +53,25 @@ skid's generate loop.
 Power before routing
 --------------------
 
-``make power-estimate`` on the tree of c20d733 (annotated 100% of pins):
+``make power-estimate`` on the trees (annotated 100% of pins):
 
-======================  ===========  ==========
-Category                1.0.1 (mW)   c20d733
-======================  ===========  ==========
-SRAM fixed              23.20        23.20
-SRAM Liberty            29.02        6.45
-clock tree and gates    5.86         6.00
-flops                   5.74         5.75
-combinational           2.07         2.39
-total                   65.88        43.79
-======================  ===========  ==========
+======================  ===========  ==========  ==========
+Category                1.0.1 (mW)   c20d733     8cdb6d8
+======================  ===========  ==========  ==========
+SRAM fixed              23.20        23.20       23.20
+SRAM Liberty            29.02        6.45        7.50
+clock tree and gates    5.86         6.00        5.78
+flops                   5.74         5.75        5.74
+combinational           2.07         2.39        2.11
+total                   65.88        43.79       44.32
+======================  ===========  ==========  ==========
 
-The SRAM clock pins fall from 27.47 to 4.91 mW. Ways 2 and 3 now draw
-0.17 mW each (leakage 0.13), way 0 0.54 and the window SRAMs 0.80 each.
-Combinational logic rises by 0.32 mW, mostly the three valid-bit lookups
-in ``u_tlb``. The estimate leaves 6.2 mW to the 50 mW target, so the block
-went on to routing.
+In c20d733 the SRAM clock pins fall from 27.47 to 4.91 mW. Ways 2 and 3
+draw 0.17 mW each (leakage 0.13), way 0 0.54 and the window SRAMs 0.80
+each, and the three valid-bit lookups add 0.32 mW of logic. In 8cdb6d8
+the pins draw 5.95 mW: ways 0 and 1 take 1.16 and 0.70 mW, and ways 2 and
+3 only their leakage. Both leave more than 5 mW to the 50 mW target, so
+both went on to routing.
 
 Routed
 ------
@@ -77,18 +81,18 @@ than its clock tree promised. Read with the flow's SPEF and the sign-off
 SDC at SS (``base/6_final``), against the same endpoints of the 1.0.1
 rebuild's ``base/6_final``:
 
-==============================================  ===========  ==========
-Endpoint (SS, routed, before closure)           1.0.1 (ps)   c20d733
-==============================================  ===========  ==========
-worst setup                                     +5.2         -81.2
-way 3 gate enable (1.0.1: the SRAM's ``ce_in``) +110.0       -81.2
-way 0 gate enable (1.0.1: the SRAM's ``ce_in``) +80.1        -67.8
-``u_tlb.valid[790]``                            +149.5       -48.4
-``u_tlb.plru[659]``                             +123.5       -44.6
-``u_tlb.cmp[64]``                               +68.7        -25.1
-setup violations (closure stage's view)         0            161
-global-route wire length                        522 mm       616 mm
-==============================================  ===========  ==========
+============================================  ===========  ==========
+Endpoint (SS, routed, before closure)         1.0.1 (ps)   c20d733
+============================================  ===========  ==========
+worst setup                                   +5.2         -81.2
+way 3 gate enable (1.0.1: SRAM ``ce_in``)     +110.0       -81.2
+way 0 SRAM ``ce_in``                          +80.1        -67.8
+``u_tlb.valid[790]``                          +149.5       -48.4
+``u_tlb.plru[659]``                           +123.5       -44.6
+``u_tlb.cmp[64]``                             +68.7        -25.1
+setup violations (closure stage's view)       0            161
+global-route wire length                      522 mm       616 mm
+============================================  ===========  ==========
 
 The worst path starts at ``u_config.sweep_step[4]``, whose SDFHx1 drives
 28 fF with 364 ps of slew into the lookup by the sweep counter, and ends at
@@ -100,12 +104,53 @@ cells with fan-out trees across the valid array, and the array's wires
 grew with them (616 mm against 522 mm at global route). The tree's
 placement estimate did not show it.
 
-A cheaper enable keeps most of the saving. A way that holds no valid
-entry in any set needs no read, and that is known a cycle ahead from the
-OR of the way's 256 valid bits, plus the way that the last fill wrote. The
-enable then comes from four flops, and the lookups and the skid's set flops
-go. On the workload it reads ways 0 and 1 on 2,997 and 1,650 edges and
-never reads ways 2 and 3, about 1 mW more than c20d733 by the count of
-edges. Bench, ``make trace-compare`` (all 11 runs equal to 1.0.1),
-``make power-duty`` and ``make fourstate`` pass on it in a worktree; it has
-not been committed or taken through the flow beyond the clock tree.
+The closure stage still mended it. With the flow SDC read after the
+routed parasitics (``eco/load_routed.tcl``) it swapped 131 cells to faster
+flavours, added 313 cells, resized or moved 170 and routed the block again:
+
+=============================  ============  ============
+Closure of c20d733             before        after
+=============================  ============  ============
+worst setup (SS)               -81.2 ps      +43.0 ps
+setup violations               161           0
+worst hold (FF)                -16.4 ps      -12.2 ps
+hold violations                25            16
+slew or capacitance pins over  38            1
+ordering loop                  +80.7 ps      +78.2 ps
+=============================  ============  ============
+
+Hold is the closure view's (the flow SDC leaves ``scan_en`` free, so shift
+paths count there at the functional clock). Sign-off's power run on
+``closure/6_final`` (``--only power``) gave **43.788 mW**, against the
+43.79 mW estimated at the clock tree. Its whole sign-off run was stopped
+after the next finding, so c20d733 has no sign-off verdict.
+
+The floorplan check then failed in CI on the placed c20d733: its starting
+utilization is 53.8%, against the specification's 52% (-1/+1) on the
+frozen outline. The lookups' cells are what moved it (1.0.1: 52.1%). Since
+the outline and the die area may not change in this release, the lookups
+had to go.
+
+Occupancy enables (8cdb6d8)
+---------------------------
+
+A way that holds no valid entry in any set needs no read, and that is
+known a cycle ahead from the OR of the way's 256 valid bits, plus the way
+that the last fill wrote. The enable then comes from four flops through
+two gates, and the lookups and the skid's set flops go. On the workload it
+reads ways 0 and 1 on 2,997 and 1,650 edges and never clocks ways 2 and 3
+(4,647 way edges, against 1,611 for c20d733 and 15,196 for 1.0.1).
+
+===================================  ==========  ==========
+At the clock tree (SS, sign-off SDC)  c20d733     8cdb6d8
+===================================  ==========  ==========
+way 0 gate enable                    +17.5 ps    +98.7 ps
+way 3 gate enable                    +24.2 ps    +119.4 ps
+``u_tlb.cmp[64]``                    -           +127.4 ps
+``u_tlb.valid[790]``                 -           +171.2 ps
+starting utilization                 53.8%       52.3%
+global-route wire length             616 mm      546 mm
+flow's tree WNS setup / hold         +6.2 / +5.4 +3.4 / +5.7
+===================================  ==========  ==========
+
+The flow of 8cdb6d8 was started from the same flow scripts as c20d733.
