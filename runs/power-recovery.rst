@@ -141,16 +141,16 @@ two gates, and the lookups and the skid's set flops go. On the workload it
 reads ways 0 and 1 on 2,997 and 1,650 edges and never clocks ways 2 and 3
 (4,647 way edges, against 1,611 for c20d733 and 15,196 for 1.0.1).
 
-===================================  ==========  ==========
-At the clock tree (SS, sign-off SDC)  c20d733     8cdb6d8
-===================================  ==========  ==========
-way 0 gate enable                    +17.5 ps    +98.7 ps
-way 3 gate enable                    +24.2 ps    +119.4 ps
-``u_tlb.cmp[64]``                    -           +127.4 ps
-``u_tlb.valid[790]``                 -           +171.2 ps
-starting utilization                 53.8%       52.3%
-global-route wire length             616 mm      546 mm
-flow's tree WNS setup / hold         +6.2 / +5.4 +3.4 / +5.7
-===================================  ==========  ==========
+======================================  ============  ============
+At the clock tree (SS, sign-off SDC)    c20d733       8cdb6d8
+======================================  ============  ============
+way 0 gate enable                       +17.5 ps      +98.7 ps
+way 3 gate enable                       +24.2 ps      +119.4 ps
+``u_tlb.cmp[64]``                       -             +127.4 ps
+``u_tlb.valid[790]``                    -             +171.2 ps
+starting utilization                    53.8%         52.3%
+global-route wire length                616 mm        546 mm
+flow's tree WNS setup / hold            +6.2 / +5.4   +3.4 / +5.7
+======================================  ============  ============
 
 The flow of 8cdb6d8 was started from the same flow scripts as c20d733.
