@@ -71,6 +71,13 @@ release-1.0.1       6_final      12       +50.0 / 0 ps         +67.2 ps     +14.
                                                                                                             as 1.0, PASS
 release-1.0.1 eco   6_final      12       +42.0 / 0 ps         +66.6 ps     +12.0 ps      0         0       iommu_eco, same
                                           (sign-off)                                                        DB as 1.0, PASS
+power c20d733       4_cts        12       +6.2 / 0 ps          -            +5.4 ps       n/a       n/a     43.79 mW estimated
+power c20d733       5_1 grt      12       not timed            -            -             0         n/a     616 mm of wire
+power c20d733       6_final      12       -81.2 / -4,321 ps    -            -16.4 ps FF   0         0       closure's view
+power c20d733       closure      12       +43.0 / 0 ps         -            -12.2 ps FF   0         0       43.788 mW (sign-off
+                                                                                                            power); 53.8% start
+power 8cdb6d8       4_cts        12       +3.4 / 0 ps          -            +5.7 ps       n/a       n/a     44.32 mW estimated
+power 8cdb6d8       5_1 grt      12       not timed            -            -             0         n/a     546 mm of wire
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -82,7 +89,7 @@ own count. Records: ``place-16-entries.rst``, ``place-12-entries.rst``,
 ``route-channel.rst``, ``closure-pass.rst``, ``closure-eco.rst``,
 ``loop-vt-trial.rst``, ``eco-route.rst`` (its row is sign-off's figure),
 ``eco-keep-trial.rst``, ``closure-vt.rst``, ``eco-route-2.rst``,
-``release-1.0.rst`` and ``release-1.0.1.rst`` (their
+``release-1.0.rst``, ``release-1.0.1.rst`` and ``power-recovery.rst`` (their
 6_final rows give sign-off's setup at SS and the own script's fabric
 figure; hold is sign-off's at SS for closure-vt and both release-1.0 rows and
 the own script's at SS for eco-route-2). The ``6_final`` row is timed
@@ -94,3 +101,6 @@ same way (FF hold: -334.4 ps), and so are ``route-channel`` (FF hold:
 row, which reuses that SPEF (FF hold: +2.1 ps). The ``gap trial`` row is timed with
 global-route parasitics (``estimate_parasitics -global_routing``) on the
 tree database of a trial floorplan; it is not routed.
+The ``power`` rows (``power-recovery.rst``) give the flow's own figures
+after the tree's repair at 4_cts, and the closure stage's view (flow SDC
+after the routed parasitics, hold at FF) at 6_final and after closure.
