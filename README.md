@@ -13,7 +13,9 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ## Targets and results
 
-Figures come from release 1.0.1: one `make signoff SIGNOFF_FLAGS=--release`
+Release 1.0.1 is the signed-off release; release 1.1, which brings the
+power to the new target of 50 mW, is in progress (see Status). Figures come
+from release 1.0.1: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean clone of commit `d0e66fe` rebuilt both levels from synthesis to
 GDS and signed each off (`runs/release-1.0.1.rst`, 4 h 19 min). The base
 revision `closure/6_final` is the RTL frozen at `eb8e5d2` through the flow,
@@ -45,7 +47,7 @@ checks passed on it. The netlist and DEF are those of release 1.0.
 | LVS | clean | pass | sign-off: lvs |
 | DRC | clean | pass (258 rules) | sign-off: drc |
 | Static IR drop | within 3% per rail | VDD 2.51%, VSS 2.13% at the 24 bump pads | sign-off: ir |
-| Power | no limit given | 65.67 mW at TT on the workload | sign-off: power |
+| Power | at most 50 mW at TT on the workload (release 1.1) | 65.67 mW: not met by 1.0.1, see Status | sign-off: power |
 | RTL match | netlist equals RTL | pass, 7 of 7 (36 of 28,117 points by 20,000 random cycles) | sign-off: rtl |
 | Equivalence, gate-level simulation | pass | pass 6 of 6, 22 of 22 | sign-off |
 | Scan | chains by domain, at most about 500 flops | 24 chains, 8,842 flops, shift passes on the final netlist | scan-shift |
@@ -73,7 +75,31 @@ PASS**, 30 checks passed, and its own checks passed (`runs/release-1.0.1.rst`).
 
 ## Status
 
-Both revisions are signed off, and nothing is on the pending list.
+Release 1.0.1 is signed off on both revisions. Release 1.1 adds a power
+target of at most 50 mW at TT on the workload, which 1.0.1's 65.67 mW does
+not meet, and is in progress:
+
+- The RTL of 1.1 is frozen at **`8cdb6d8`**. Each SRAM is clocked through
+  a clock gate on its own access enable, and a cache way is read only for
+  an op that uses its word and only while the way holds a valid entry. The
+  ports and every output on every cycle are those of 1.0.1: `make
+  trace-compare` runs all 11 bench runs on both RTLs and finds their
+  outputs equal on every clock edge (its self-test catches a changed
+  copy). Hit latency stays 5 and throughput 1.0.
+- Measured power: 44.32 mW estimated on the clock-tree netlist of
+  `8cdb6d8` (`make power-estimate`). An earlier version with the same
+  gates (`c20d733`) was routed and closed to +43.0 ps of setup, and
+  sign-off's power of it was 43.788 mW against 43.79 mW estimated at its
+  tree. That version was dropped because its starting utilization (53.8%)
+  missed the 52% target on the frozen outline
+  (`runs/power-recovery.rst`).
+- Open: the flow, closure and sign-off of `8cdb6d8`, the late change on
+  its database, the release run of 1.1, its views and release note. CI
+  passes on this RTL.
+- Where the power went in 1.0.1 and why: `runs/power-baseline.rst`. The
+  plan's power section gives the budget by category.
+
+The figures and the state of 1.0.1 (commit `d0e66fe`):
 
 - `make signoff SIGNOFF_FLAGS=--release` from a clean clone of `d0e66fe`
   (`build` a link to an empty folder) printed
@@ -85,8 +111,13 @@ Both revisions are signed off, and nothing is on the pending list.
 - The rebuilt databases equal release 1.0's: the same netlists, DEF apart
   from the header, ECO patch lists, and GDS shapes (time stamps differ).
 - CI (`.ci/run`, empty `HOME`) passed 16 of 16 on a clean clone of
-  `d0e66fe` in 2,163 s. Later commits change documents, records and the
-  view scripts only.
+  `d0e66fe` in 2,163 s.
+
+| Release | Commit | State | Rebuilt by |
+|---|---|---|---|
+| 1.0 | `05edbf0` (flow), RTL `eb8e5d2` | signed off, both levels | a clean clone's `make signoff`, with the closure stage of `05edbf0` (steps in `runs/release-1.0.rst`); the same databases as `d0e66fe` gives |
+| 1.0.1 | `d0e66fe`, RTL `eb8e5d2` | signed off, both levels, same databases as 1.0 | `git checkout d0e66fe && make signoff SIGNOFF_FLAGS=--release` (`runs/release-1.0.1.rst`) |
+| 1.1 | RTL `8cdb6d8` | in progress: RTL frozen, flow running | `make signoff SIGNOFF_FLAGS=--release` once released |
 
 Changes of release 1.0.1 (`doc/release.rst`):
 
@@ -109,10 +140,11 @@ Both closure and ECO stages route the whole block again from its guides
 (about 37 minutes here): routing an ECO incrementally on the routed
 database did not converge (`runs/closure-eco.rst`).
 
-The RTL is frozen at commit `eb8e5d2`. Synthesized with the closure pass's
-settings it gives 49,965 cells. After freeze, an RTL change needs a reason
+The RTL of releases 1.0 and 1.0.1 is frozen at commit `eb8e5d2` (49,965
+synthesized cells); the RTL of release 1.1 at `8cdb6d8`, which changed it
+for power only. After freeze, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
-message. `rtl/` holds the frozen RTL as it stood at `eb8e5d2`. The late
+message. `rtl/` holds the frozen RTL of 1.1 as it stood at `8cdb6d8`. The late
 change to the RTL, the reference model and the testbench is one patch,
 `eco/strict_reads.patch`, which `make eco-src` applies to a copy in
 `build/eco/src`; the ECO's synthesis, its checks and
