@@ -1,6 +1,26 @@
 Releases
 ========
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 brings the block's power at TT on the workload under the
+specification's new target of 50 mW, against 65.67 mW in release 1.0.1,
+with the function, ports, outline and every other target unchanged. It is
+not released yet:
+
+- The RTL is frozen at ``8cdb6d8``. Each SRAM is clocked through its own
+  clock gate, and the cache ways are read only when they can hold a valid
+  entry. ``make trace-compare`` shows every output equal to 1.0.1's on
+  every clock edge of all 11 bench runs.
+- The flow places each SRAM's gate at its clock pin, sized to ICGx5, and
+  the closure stage reads the flow SDC after the routed parasitics.
+- Estimated at the clock tree: 44.32 mW. A routed and closed earlier
+  version measured 43.788 mW in sign-off (``runs/power-recovery.rst``).
+
+Open: the sign-off of the base built from ``8cdb6d8``, the late change on
+it, the release run, the views and this note's final form.
+
 Release 1.0.1
 -------------
 
