@@ -9,22 +9,9 @@ read_db $::env(POWER_DB)
 read_sdc $::env(POWER_SDC)
 
 # Clock network
-set registers {}
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
-set clock_drivers {}
-foreach pin [get_pins -filter "direction==output" *] {
-  if {[llength [get_property $pin clocks]]} {
-    dict set clock_drivers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-set tree 0
-foreach name [dict keys $clock_drivers] {
-  if {![get_property [get_cells $name] is_clock_gate] && ![dict exists $registers $name]} {
-    incr tree
-  }
-}
+source [file join [file dirname [info script]] instance_kinds.tcl]
+set kinds [instance_kinds]
+set tree [llength [lsearch -all [dict values $kinds] clock_tree]]
 
 # A placed database has no clock tree yet. Its clocks stay ideal, because
 # the unbuffered clock nets would give every flop an extreme clock slew.
@@ -74,20 +61,10 @@ set scene [sta::cmd_scene]
 set stream [open $out/instances.tsv w]
 puts $stream "instance\tcell\tkind\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach cell [get_cells *] {
-  if {[get_property $cell liberty_cell] eq "" || [llength [get_pins -of_objects $cell]] == 0} {
-    continue
-  }
   set name [get_full_name $cell]
-  if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
-    set kind macro
-  } elseif {[get_property $cell is_clock_gate]} {
-    set kind clock_gate
-  } elseif {[dict exists $registers $name]} {
-    set kind flop
-  } elseif {[dict exists $clock_drivers $name]} {
-    set kind clock_tree
-  } else {
-    set kind combinational
+  set kind [dict get $kinds $name]
+  if {$kind eq "physical"} {
+    continue
   }
   lassign [sta::instance_power $cell $scene] internal switching leakage total
   puts $stream [join [list $name [get_property $cell ref_name] $kind $internal $switching $leakage $total] \t]
