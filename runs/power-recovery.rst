@@ -154,3 +154,7 @@ flow's tree WNS setup / hold            +6.2 / +5.4   +3.4 / +5.7
 ======================================  ============  ============
 
 The flow of 8cdb6d8 was started from the same flow scripts as c20d733.
+Routed with no marker, 8cdb6d8 reads -5.2 ps of setup (one endpoint) and
++0.1 ps of hold in the closure stage's view before its repairs, against
+-81.2 ps and 161 endpoints for c20d733 and +5.2 ps for the 1.0.1 rebuild.
+Its closure stage was running when this record was written.
