@@ -94,8 +94,12 @@ not meet, and is in progress:
   missed the 52% target on the frozen outline
   (`runs/power-recovery.rst`).
 - Open: the flow, closure and sign-off of `8cdb6d8`, the late change on
-  its database, the release run of 1.1, its views and release note. CI
-  passes on this RTL.
+  its database, the release run of 1.1, its views and release note.
+- CI (`.ci/run`'s steps, empty `HOME`) passed all 19 steps on a clean clone
+  of `28db25c`, which holds this RTL. Its first run stopped during
+  `flow-place` for a reason that was not found, and the six steps from
+  `flow-place` on were run again in the same clone. Later commits change
+  documents, records and the power scripts, which CI does not run.
 - Where the power went in 1.0.1 and why: `runs/power-baseline.rst`. The
   plan's power section gives the budget by category.
 
