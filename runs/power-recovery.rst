@@ -158,3 +158,54 @@ Routed with no marker, 8cdb6d8 reads -5.2 ps of setup (one endpoint) and
 +0.1 ps of hold in the closure stage's view before its repairs, against
 -81.2 ps and 161 endpoints for c20d733 and +5.2 ps for the 1.0.1 rebuild.
 Its closure stage was running when this record was written.
+
+Closure and sign-off of 8cdb6d8
+-------------------------------
+
+The closure stage swapped 45 cells to faster flavours, added 166 cells,
+resized or moved 73 and routed the block again to no marker. Its view then
+read +51.4 ps of setup, no slew or capacitance pin over, and an ordering
+loop of +77.6 ps. The hold swaps took the two flops that launched the last
+hold misses to RVT, which left one miss of -5.4 ps at FF.
+
+``signoff run signoff/iommu.toml`` on ``closure/6_final`` (built from the
+files of ``c04636c``) agreed on that miss, and it is the run's only failure
+among the checks that had ended when this was written:
+
+- slack: 40 of 42 items pass. Hold misses by 5.4 ps at FF in both modes on
+  one scan link, ``u_walker.g_slot[6].result_q[40]`` (QN) to
+  ``u_walker.g_slot[1].result_q[40]`` (SI), 1 of 18,739 endpoints. The
+  launching flop is already RVT, the slowest flavour, so the next step is a
+  hold buffer at that SI pin by a routed ECO.
+- power: **44.06 mW** at TT on the workload (SRAMs 30.71 with the fixed
+  23.20, clock 5.46, sequential 5.74, combinational 2.14), against 44.32
+  estimated at the tree and 65.66 for the 1.0.1 rebuild.
+- passed: lock, placement, size, structure, grid, design, crossings, equiv,
+  electrical, parasitics, corners, lvs, macros, coverage, clocks,
+  constrained, exceptions, sdc, bench, power, routing, ir.
+- the project's own checks on the same database all pass (scan shift,
+  four-state, final floorplan, cells and SLVT share, routing layers, each
+  with its self-test).
+
+The run's later checks (drc, gatesim, mutants, rtl, goals) had not ended
+when this record was written. The flow stages before the clock tree were
+rebuilt once in the same folder before the sign-off, after a checkout
+touched the RTL's dates; the synthesized netlist came out the same apart
+from file paths in its attributes, and the placed database byte for byte
+equal to CI's.
+
+SRAM clocks at SS on the routed databases (``make macro-clocks`` with each
+database's SPEF; 1.0.1 before its closure stage):
+
+==================================  ============  ============
+SS, routed                          1.0.1         8cdb6d8
+==================================  ============  ============
+SRAM clock latency                  312 to 354    365 to 390
+gate clock latency                  (no gate)     308 to 333
+skew to launching flops             -50 to +51    0 to +98
+skew to capturing flops             -42 to +45    -103 to -15
+worst gate enable                   (no gate)     +106.3 ps
+==================================  ============  ============
+
+The SRAMs are clocked about 55 ps later than before, one ICGx5 delay, so
+that launches into them gain and reads out of them lose that time.
