@@ -78,6 +78,9 @@ power c20d733       closure      12       +43.0 / 0 ps         -            -12.
                                                                                                             power); 53.8% start
 power 8cdb6d8       4_cts        12       +3.4 / 0 ps          -            +5.7 ps       n/a       n/a     44.32 mW estimated
 power 8cdb6d8       5_1 grt      12       not timed            -            -             0         n/a     546 mm of wire
+power 8cdb6d8       6_final      12       -5.2 / -5 ps         -            +0.1 ps FF    0         0       closure's view
+power 8cdb6d8       closure      12       +51.4 / 0 ps         -            -5.4 ps FF    0         0       44.06 mW (sign-off
+                                                                                                            power); 52.3% start
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from

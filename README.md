@@ -86,15 +86,21 @@ not meet, and is in progress:
   trace-compare` runs all 11 bench runs on both RTLs and finds their
   outputs equal on every clock edge (its self-test catches a changed
   copy). Hit latency stays 5 and throughput 1.0.
-- Measured power: 44.32 mW estimated on the clock-tree netlist of
-  `8cdb6d8` (`make power-estimate`). An earlier version with the same
-  gates (`c20d733`) was routed and closed to +43.0 ps of setup, and
-  sign-off's power of it was 43.788 mW against 43.79 mW estimated at its
-  tree. That version was dropped because its starting utilization (53.8%)
-  missed the 52% target on the frozen outline
-  (`runs/power-recovery.rst`).
-- Open: the flow, closure and sign-off of `8cdb6d8`, the late change on
-  its database, the release run of 1.1, its views and release note.
+- Measured power: **44.06 mW** at TT on the workload, by sign-off's power
+  check of the base built from `8cdb6d8` and closed (`closure/6_final`),
+  against 65.67 mW for 1.0.1. The estimate on its clock-tree netlist was
+  44.32 mW (`make power-estimate`).
+- That base's sign-off run is not yet a pass: `slack` fails one scan link
+  by 5.4 ps of hold at FF (`u_walker.g_slot[6].result_q[40]` to
+  `g_slot[1].result_q[40]`), and its drc, gatesim, mutants and rtl checks
+  had not ended when these figures were taken. Every other check that
+  ended passed, and the project's own checks pass (`runs/power-recovery.rst`).
+- An earlier version (`c20d733`) was routed and closed too, at 43.788 mW,
+  and dropped because its starting utilization (53.8%) missed the 52%
+  target on the frozen outline.
+- Open: a hold buffer on that scan link by a routed ECO and the base's
+  sign-off, the late change on the new base, the release run of 1.1, its
+  views and release note.
 - CI (`.ci/run`'s steps, empty `HOME`) passed all 19 steps on a clean clone
   of `28db25c`, which holds this RTL. Its first run stopped during
   `flow-place` for a reason that was not found, and the six steps from
@@ -121,7 +127,7 @@ The figures and the state of 1.0.1 (commit `d0e66fe`):
 |---|---|---|---|
 | 1.0 | `05edbf0` (flow), RTL `eb8e5d2` | signed off, both levels | a clean clone's `make signoff`, with the closure stage of `05edbf0` (steps in `runs/release-1.0.rst`); the same databases as `d0e66fe` gives |
 | 1.0.1 | `d0e66fe`, RTL `eb8e5d2` | signed off, both levels, same databases as 1.0 | `git checkout d0e66fe && make signoff SIGNOFF_FLAGS=--release` (`runs/release-1.0.1.rst`) |
-| 1.1 | RTL `8cdb6d8` | in progress: RTL frozen, flow running | `make signoff SIGNOFF_FLAGS=--release` once released |
+| 1.1 | RTL `8cdb6d8` | in progress: base closed, one hold miss open | `make signoff SIGNOFF_FLAGS=--release` once released |
 
 Changes of release 1.0.1 (`doc/release.rst`):
 
