@@ -15,11 +15,12 @@ not released yet:
   every clock edge of all 11 bench runs.
 - The flow places each SRAM's gate at its clock pin, sized to ICGx5, and
   the closure stage reads the flow SDC after the routed parasitics.
-- Estimated at the clock tree: 44.32 mW. A routed and closed earlier
-  version measured 43.788 mW in sign-off (``runs/power-recovery.rst``).
+- The base built from ``8cdb6d8`` and closed measures 44.06 mW in
+  sign-off's power check (44.32 mW estimated at its clock tree).
 
-Open: the sign-off of the base built from ``8cdb6d8``, the late change on
-it, the release run, the views and this note's final form.
+Open: one scan-link hold miss of 5.4 ps at FF in that base's sign-off
+run, the late change on the base, the release run, the views and this
+note's final form (``runs/power-recovery.rst``).
 
 Release 1.0.1
 -------------
