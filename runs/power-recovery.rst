@@ -169,30 +169,36 @@ loop of +77.6 ps. The hold swaps took the two flops that launched the last
 hold misses to RVT, which left one miss of -5.4 ps at FF.
 
 ``signoff run signoff/iommu.toml`` on ``closure/6_final`` (built from the
-files of ``c04636c``) agreed on that miss, and it is the run's only failure
-among the checks that had ended when this was written:
+files of ``c04636c``, 1,639 s) ended **SIGNOFF FAIL**: 27 passed, failed
+``slack`` and ``record``.
 
-- slack: 40 of 42 items pass. Hold misses by 5.4 ps at FF in both modes on
-  one scan link, ``u_walker.g_slot[6].result_q[40]`` (QN) to
-  ``u_walker.g_slot[1].result_q[40]`` (SI), 1 of 18,739 endpoints. The
-  launching flop is already RVT, the slowest flavour, so the next step is a
-  hold buffer at that SI pin by a routed ECO.
+- slack: 40 of 42 items pass, setup +51.4 ps at SS. Hold misses by 5.4 ps
+  at FF in both modes on one scan link, ``u_walker.g_slot[6].result_q[40]``
+  (QN) to ``u_walker.g_slot[1].result_q[40]`` (SI), 1 of 18,739 endpoints,
+  the miss that the closure view showed. The launching flop is already
+  RVT, the slowest flavour, so the next step is a hold buffer at that SI
+  pin by a routed ECO.
+- record: the figures differ from release 1.0.1's ``runs/signoff.csv``,
+  as this release means them to: power 44.057 against 65.674 mW, wire
+  length 440.2 against 418.4 mm, excepted endpoints 12,864 against 12,824.
+  The record is renewed with ``--record`` by the release build.
 - power: **44.06 mW** at TT on the workload (SRAMs 30.71 with the fixed
-  23.20, clock 5.46, sequential 5.74, combinational 2.14), against 44.32
-  estimated at the tree and 65.66 for the 1.0.1 rebuild.
-- passed: lock, placement, size, structure, grid, design, crossings, equiv,
-  electrical, parasitics, corners, lvs, macros, coverage, clocks,
-  constrained, exceptions, sdc, bench, power, routing, ir.
+  23.20, clock 5.46, sequential 5.74, combinational 2.14, by
+  ``make power-breakdown``), against 44.32 estimated at the tree and 65.66
+  for the 1.0.1 rebuild. goals passes, ``power_mw`` among them.
+- passed as well: lock, placement, size, structure, grid, design,
+  crossings, equiv, electrical, parasitics, corners, lvs, macros, coverage,
+  clocks, constrained, exceptions, sdc, bench, routing, ir, gatesim, drc,
+  mutants, rtl.
 - the project's own checks on the same database all pass (scan shift,
   four-state, final floorplan, cells and SLVT share, routing layers, each
   with its self-test).
 
-The run's later checks (drc, gatesim, mutants, rtl, goals) had not ended
-when this record was written. The flow stages before the clock tree were
-rebuilt once in the same folder before the sign-off, after a checkout
-touched the RTL's dates; the synthesized netlist came out the same apart
-from file paths in its attributes, and the placed database byte for byte
-equal to CI's.
+The flow stages before the clock tree were rebuilt once in the same folder
+before the sign-off, after a checkout touched the RTL's dates; the
+synthesized netlist came out the same apart from file paths in its
+attributes, and the placed database byte for byte equal to CI's. The
+routed and closed databases were not touched.
 
 SRAM clocks at SS on the routed databases (``make macro-clocks`` with each
 database's SPEF; 1.0.1 before its closure stage):

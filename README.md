@@ -90,11 +90,12 @@ not meet, and is in progress:
   check of the base built from `8cdb6d8` and closed (`closure/6_final`),
   against 65.67 mW for 1.0.1. The estimate on its clock-tree netlist was
   44.32 mW (`make power-estimate`).
-- That base's sign-off run is not yet a pass: `slack` fails one scan link
-  by 5.4 ps of hold at FF (`u_walker.g_slot[6].result_q[40]` to
-  `g_slot[1].result_q[40]`), and its drc, gatesim, mutants and rtl checks
-  had not ended when these figures were taken. Every other check that
-  ended passed, and the project's own checks pass (`runs/power-recovery.rst`).
+- That base's sign-off run ended SIGNOFF FAIL, 27 checks passed: `slack`
+  fails one scan link by 5.4 ps of hold at FF
+  (`u_walker.g_slot[6].result_q[40]` to `g_slot[1].result_q[40]`), with
+  setup at +51.4 ps, and `record` differs from 1.0.1's record, as the new
+  power and wire length must. The project's own checks pass
+  (`runs/power-recovery.rst`).
 - An earlier version (`c20d733`) was routed and closed too, at 43.788 mW,
   and dropped because its starting utilization (53.8%) missed the 52%
   target on the frozen outline.
