@@ -100,9 +100,11 @@ set_false_path -hold -from [get_clocks fabric_clk] -to $core_state_stages
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $fabric_state_stages
 set_false_path -hold -from [get_clocks core_clk] -to $fabric_state_stages
 
-# A FIFO word is written at the edge that moves its Gray pointer and is read
-# in the other domain only after the pointer has passed both synchronizer
-# stages, so it needs the same bound and no hold check.
+# An address FIFO word is written at the edge that moves its Gray pointer,
+# and a data FIFO word two edges before the pointer that the core half sees
+# moves. Either is read in the other domain only after that pointer has
+# passed both synchronizer stages, so it needs the same bound and no hold
+# check.
 set address_words [get_cells u_addr_fifo.g_word*.word*]
 set data_words [get_cells u_data_fifo.g_word*.word*]
 set_max_delay 1176 -ignore_clock_latency -from $address_words -to [get_clocks fabric_clk]

@@ -13,7 +13,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
    logic [27:0]           linear_ppn;
    logic [63:0]           config_data;
  
-@@ -230,6 +232,7 @@
+@@ -232,6 +234,7 @@
      .desc_stash  (desc_stash),
      .desc_cache  (desc_cache),
      .desc_root   (desc_root),
@@ -21,7 +21,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .linear_ppn  (linear_ppn),
      .config_data (config_data)
    );
-@@ -249,6 +252,7 @@
+@@ -251,6 +254,7 @@
      .desc_stash         (desc_stash),
      .desc_cache         (desc_cache),
      .desc_root          (desc_root),
@@ -29,7 +29,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .linear_ppn         (linear_ppn),
      .config_data        (config_data),
      .fill_set           (fill_set),
-@@ -259,6 +263,7 @@
+@@ -261,6 +265,7 @@
      .pc_clear_all       (pc_clear_all),
      .cmp_op             (cmp_op),
      .sel_op             (sel_op),
@@ -37,7 +37,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      .sel_result         (sel_result)
    );
  
-@@ -271,6 +276,7 @@
+@@ -273,6 +278,7 @@
      .hold_next       (hold_next),
      .cmp_op          (cmp_op),
      .sel_op          (sel_op),
@@ -169,7 +169,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      logic [7:0]  desc_stash;
      logic [1:0]  desc_cache;
      logic [63:0] read_data;
-@@ -850,6 +855,7 @@
+@@ -855,6 +860,7 @@
          lookup_next.stash = desc_lo_out[55:48];
          lookup_next.cache = desc_lo_out[57:56];
          lookup_next.root = desc_hi_out[55:28];
@@ -177,7 +177,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
          for (int w = 0; w < 4; w++) begin
            lookup_next.ways[w] = way_out[w][83:0];
            lookup_next.match[w] = way_valid[w][set] &&
-@@ -903,6 +909,7 @@
+@@ -908,6 +914,7 @@
      result_next.op = op;
      result_next.outcome = OUT_NONE;
      result_next.root = cmp_stage.root;
@@ -185,7 +185,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      result_next.desc_stash = cmp_stage.stash;
      result_next.desc_cache = cmp_stage.cache;
      result_next.read_data = cmp_stage.read_data;
-@@ -979,6 +986,8 @@
+@@ -984,6 +991,8 @@
      op_t          op;
      logic         replay;
      entry_mask_t  earlier;
@@ -194,7 +194,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      logic         all_ready;
      logic         merge_found;
      entry_index_t merge;
-@@ -1009,6 +1018,17 @@
+@@ -1014,6 +1023,17 @@
        earlier[i] = entries[i].valid && entries[i].stream == op.stream &&
                     (!replay || (older[op.entry][i] && entry_index_t'(i) != op.entry));
  
@@ -212,7 +212,7 @@ applies it with patch -p1 to a copy of rtl/, model/ and tb/ in build/eco/src.
      all_ready = 1'b1;
      for (int i = 0; i < MISS_ENTRIES; i++) begin
        state = entries[i].state;
-@@ -1055,7 +1075,7 @@
+@@ -1060,7 +1080,7 @@
      if (ord_fire) begin
        case (op.kind)
          OP_TRANSLATE, OP_REPLAY: begin

@@ -278,8 +278,10 @@ module iommu_model #(
       fabric_reset_stages <= {fabric_reset_stages[0], 1'b1};
   end
 
-  // Memories, FIFO words and FIFO pointers have no reset, so we also keep them still
-  // while the synchronized reset is low, including the first edge after the pin falls.
+  // Memories have no reset, so we keep them still while the synchronized reset is low,
+  // including the first edge after the pin falls. FIFO words and pointers have no reset
+  // either: a push, pop or clear that the registers decided before that first edge still
+  // takes place at it, and none takes place after it until the reset is released.
   assign core_live = test_mode ? core_rst_n : core_reset_stages[1];
   assign fabric_live = test_mode ? fabric_rst_n : fabric_reset_stages[1];
 
@@ -358,6 +360,9 @@ module iommu_model #(
   logic [1:0][3:0] addr_write_gray_seen;
   logic [68:0]     data_fifo [8];
   logic [3:0]      data_write_bin;
+  logic            data_taken;
+  logic            data_kept;
+  logic [3:0]      data_shown_bin;
   logic [3:0]      data_write_gray;
   logic [1:0][3:0] data_read_gray_seen;
   logic            ar_valid_flop;
@@ -449,10 +454,10 @@ module iommu_model #(
       core_state_next = X_STOP;
   end
 
-  assign core_clear = core_live && core_state == X_STOP && core_state_next == X_CLR;
+  assign core_clear = core_state == X_STOP && core_view != X_RUN;
   assign addr_full = fifo_full(addr_write_gray, addr_read_gray_seen[1]);
   assign data_empty = data_read_gray == data_write_gray_seen[1];
-  assign data_pop = core_live && core_running && !data_empty;
+  assign data_pop = core_running && !data_empty;
   assign {beat_id, beat_data, beat_resp} = data_fifo[data_read_bin[2:0]];
 
   // Walker decisions
@@ -1447,7 +1452,7 @@ module iommu_model #(
       data_read_bin <= 4'd0;
       data_read_gray <= 4'd0;
     end else begin
-      if (core_live && push_valid) begin
+      if (push_valid) begin
         addr_fifo[addr_write_bin[2:0]] <= {push_slot, push_addr};
         addr_write_bin <= addr_write_bin + 4'd1;
         addr_write_gray <= gray(addr_write_bin + 4'd1);
@@ -1502,13 +1507,12 @@ module iommu_model #(
       fabric_state_next = X_STOP;
   end
 
-  assign fabric_clear = fabric_live && fabric_state == X_STOP && fabric_state_next == X_CLR;
+  assign fabric_clear = fabric_state == X_STOP && fabric_view != X_RUN;
   assign addr_empty = addr_read_gray == addr_write_gray_seen[1];
   assign {head_id, head_addr} = addr_fifo[addr_read_bin[2:0]];
   assign handover = walk_arvalid && walk_arready;
   assign leaving_run = fabric_running && fabric_state_next != X_RUN;
-  assign ar_load = fabric_live && fabric_running && !addr_empty &&
-                   (!ar_valid_flop || handover) && !stale[head_id];
+  assign ar_load = fabric_running && !addr_empty && !ar_valid_flop && !stale[head_id];
   assign r_accept = walk_rvalid && walk_rready;
   assign data_push = fabric_live && r_accept && fabric_running && !stale[walk_rid];
 
@@ -1576,6 +1580,7 @@ module iommu_model #(
       addr_read_bin <= 4'd0;
       addr_read_gray <= 4'd0;
       data_write_bin <= 4'd0;
+      data_shown_bin <= 4'd0;
       data_write_gray <= 4'd0;
     end else begin
       if (ar_load) begin
@@ -1585,9 +1590,17 @@ module iommu_model #(
       if (data_push) begin
         data_fifo[data_write_bin[2:0]] <= {walk_rid, walk_rdata, walk_rresp};
         data_write_bin <= data_write_bin_next;
-        data_write_gray <= gray(data_write_bin_next);
+      end
+      if (data_kept) begin
+        data_shown_bin <= data_shown_bin + 4'd1;
+        data_write_gray <= gray(data_shown_bin + 4'd1);
       end
     end
+
+    // A beat is shown to the core half two edges after it was taken, and only if the
+    // fabric's reset pin and synchronized reset were high at the edge in between.
+    data_taken <= data_push && !fabric_clear;
+    data_kept <= data_taken && fabric_rst_n && fabric_live && !fabric_clear;
   end
 
 endmodule

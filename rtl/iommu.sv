@@ -165,6 +165,8 @@ module iommu
   logic                  ar_fabric_remote_zero;
   logic                  ar_fabric_clear;
   logic                  r_push;
+  logic                  r_write;
+  logic                  r_keep;
   logic [3:0]            r_level;
   logic                  r_fabric_remote_zero;
   logic                  r_fabric_clear;
@@ -380,6 +382,8 @@ module iommu
     .w_rst_n       (core_rst_sync_n),
     .w_clear       (ar_core_clear),
     .w_push        (ar_push),
+    .w_write       (ar_push),
+    .w_keep        (1'b1),
     .w_data        (ar_push_data),
     .w_full        (ar_full),
     .w_level       (),
@@ -394,12 +398,14 @@ module iommu
   );
 
   // read data, fabric to core, loaded straight from the port
-  async_fifo #(.WIDTH(69)) u_data_fifo (
+  async_fifo #(.WIDTH(69), .LATE_PUBLISH(1)) u_data_fifo (
     .scan_en       (scan_en),
     .wclk          (fabric_clk),
     .w_rst_n       (fabric_rst_sync_n),
     .w_clear       (r_fabric_clear),
     .w_push        (r_push),
+    .w_write       (r_write),
+    .w_keep        (r_keep),
     .w_data        ({walk_rid, walk_rdata, walk_rresp}),
     .w_full        (),
     .w_level       (r_level),
@@ -432,6 +438,8 @@ module iommu
     .ar_remote_zero (ar_fabric_remote_zero),
     .ar_clear       (ar_fabric_clear),
     .r_push         (r_push),
+    .r_write        (r_write),
+    .r_keep         (r_keep),
     .r_level        (r_level),
     .r_remote_zero  (r_fabric_remote_zero),
     .r_clear        (r_fabric_clear),

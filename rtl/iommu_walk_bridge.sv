@@ -31,6 +31,8 @@ module iommu_walk_bridge
 
   // data FIFO, write side
   output logic        r_push,
+  output logic        r_write,
+  output logic        r_keep,
   input  logic [3:0]  r_level,
   input  logic        r_remote_zero,
   output logic        r_clear,
@@ -54,7 +56,7 @@ module iommu_walk_bridge
     .q     (other)
   );
 
-  assign ar_clear = rst_n && state == CROSS_STOP && other != CROSS_RUN;
+  assign ar_clear = state == CROSS_STOP && other != CROSS_RUN;
   assign r_clear = ar_clear;
 
   always_comb begin
@@ -133,7 +135,7 @@ module iommu_walk_bridge
   // AR register
   logic load;
 
-  assign load = rst_n && run && !ar_empty && (!ar_valid || handshake) && !stale[ar_data[42:40]];
+  assign load = run && !ar_empty && !ar_valid && !stale[ar_data[42:40]];
   assign ar_pop = load;
 
   always_ff @(posedge clk) begin
@@ -173,6 +175,8 @@ module iommu_walk_bridge
 
   // R beats; outside RUN every beat is taken and dropped
   assign r_push = rst_n && run && r_accept && !stale[walk_rid];
+  assign r_write = run && rready;
+  assign r_keep = rst_pin_n && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -96,7 +96,7 @@ module iommu_walker
     .q     (other)
   );
 
-  assign ar_clear = rst_n && state == CROSS_STOP && other != CROSS_RUN;
+  assign ar_clear = state == CROSS_STOP && other != CROSS_RUN;
   assign r_clear = ar_clear;
 
   always_ff @(posedge clk) begin
@@ -254,7 +254,7 @@ module iommu_walker
 
   assign ar_pick = lowest(ar_v);
   assign ar_slot = encode(ar_pick);
-  assign ar_push = rst_n && run && (|ar_v) && !ar_full;
+  assign ar_push = run && (|ar_v) && !ar_full;
   assign ar_level_two = slot_state[ar_slot] == S_AR_L2;
   assign ar_request = request[ar_slot];
   assign ar_data[42:40] = ar_slot;
@@ -268,7 +268,7 @@ module iommu_walker
   logic        beat_error;
   logic        beat_ok;
 
-  assign r_pop = rst_n && run && !r_empty;
+  assign r_pop = run && !r_empty;
   assign beat_id = r_data[68:66];
   assign beat_data = r_data[65:2];
   assign beat_error = r_data[1:0] != 2'b00;
