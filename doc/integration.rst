@@ -19,6 +19,8 @@ fabric_clk  800 MHz     100 MHz    the fabric half of the walk master
 ==========  ==========  =========  ==================================================
 
 The two clocks are asynchronous and must be treated as such at the chip level.
+Either clock may run at any rate up to its functional one, in any ratio to the
+other.
 The block crosses between them only through its own two-flop synchronizers and
 asynchronous FIFOs. ``fabric_clk`` is the clock of the memory fabric port that
 the walk master connects to.

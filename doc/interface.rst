@@ -446,8 +446,10 @@ afterwards. The core domain keeps running. A walk may still complete with a
 beat that had already crossed into the core domain, and every other walk in
 flight is aborted with cause 7, so its requests leave as faults. Until the
 crossing is running again, every new walk is aborted at once, so misses drain
-as cause 7 faults while hits and configuration packets go on. After the
-release ``walk_arvalid`` stays low until a walk issues a read on the running
+as cause 7 faults while hits and configuration packets go on. The crossing
+runs again at most 8 ``core_clk`` and 8 ``fabric_clk`` cycles after the later
+reset release, and a miss accepted after that is walked. After the release
+``walk_arvalid`` stays low until a walk issues a read on the running
 crossing.
 
 Credits

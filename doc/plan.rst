@@ -260,7 +260,9 @@ the tag ``{stream, VA[29:21]}`` in bits 16:0 and the level-two table's
 PA[39:12] in bits 44:17; bits 63:45 are zero. Valid bits and one LRU bit per
 set are flops. Two walks under one level-one entry that both miss can fill
 both ways with the same tag; a lookup that matches both ways takes way 0.
-Lookup hits and fills point the LRU bit away from the way they used.
+Lookup hits and fills point the LRU bit away from the way they used. When a
+fill and a lookup hit meet one set at the same edge, the fill's value is
+written.
 
 Key check
 ~~~~~~~~~
@@ -680,8 +682,8 @@ tolerance of the other streams for that time.
 Implementation
 ~~~~~~~~~~~~~~
 
-The base revision is built from ``rtl/``, which holds the RTL of the
-freeze commit ``eb8e5d2`` unchanged. The change is one patch,
+The base revision is built from ``rtl/``, which holds the frozen RTL of the
+base revision (the README names its commit) unchanged. The change is one patch,
 ``eco/strict_reads.patch``, to the RTL, the reference model and the
 testbench (the run ``strict``). ``make eco-src`` applies it with
 ``patch -p1`` to a copy of ``rtl/``, ``model/`` and ``tb/`` in
@@ -704,7 +706,7 @@ behind the start's reduction of ``O`` (``runs/eco-keep-trial.rst``).
 ``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and
 ``rtl/`` with one Yosys script (``read_slang``, ``synth -flatten``,
 ``opt_clean -purge``, ``write_verilog -noattr``) and compares the two
-netlists as text. They are identical, 51,968 generic cells.
+netlists as text. They are identical, 52,873 generic cells.
 ``make eco-base-unchanged-selftest`` runs the same comparison with the
 patched copy on the working side, and it must fail.
 ``make eco-size`` compares those two netlists by cell kind.
@@ -712,18 +714,17 @@ patched copy on the working side, and it must fail.
 ==============================================  ==========  ==========  =======
 Measure (generic Yosys cells)                   ``iommu``   iommu_eco   Added
 ==============================================  ==========  ==========  =======
-flops, whole block (``make eco-size``)          8,916       8,918       2
-cells, whole block (``make eco-size``)          51,968      52,418      450
+flops, whole block (``make eco-size``)          8,930       8,932       2
+cells, whole block (``make eco-size``)          52,873      53,037      164
 cells, ``iommu_missbuf`` alone, 12 entries      9,769       9,800       31
 cells, the new term alone                                               27
 ==============================================  ==========  ==========  =======
 
 The whole-block count follows ABC's restructuring of the logic around the
 change, so it does not measure the patch. It changes even with the source
-text. When the change stood in the shared sources under a define, the same
-script gave 51,919 cells (-49), and the patched copy differs from those
-sources only by the lines of the define. The module and term rows come from
-one-off Yosys runs with the same script on those sources. Mapped alone to
+text. The module and term rows come from one-off Yosys runs with the same
+script, made when the change stood in the shared sources under a define.
+``iommu_missbuf`` has not changed since. Mapped alone to
 the LVT SS libraries, the term takes 10 cells (two AO222, three AO22, two
 OR3, an AND3, an AO21 and an inverter). Each new flop also needs the hold
 multiplexer of its stage register, since the kit has no flop with an enable,
@@ -894,10 +895,11 @@ return in any order across IDs. ``walk_arvalid`` and ``walk_rready`` are
 gated by reset as the intake describes.
 
 The fabric half loads its AR register from the address FIFO while it is RUN,
-the register is empty or handing over this cycle, and the head's ID is not
-stale. It accepts every R beat while it is not RUN and drops it. While RUN it
-pushes each beat ``{rid, rdata, rresp}`` into the data FIFO, with ``rready``
-registered from the FIFO's room after the edge.
+the register is empty and the head's ID is not stale. The load never depends
+on ``walk_arready``, so the register issues at most one read every second
+cycle. It accepts every R beat while it is not RUN and
+drops it. While RUN it pushes each beat ``{rid, rdata, rresp}`` into the data
+FIFO, with ``rready`` registered from the FIFO's room after the edge.
 
 The stale-ID tracker keeps one outstanding and one stale bit per ID. An AR
 handshake sets outstanding, and also stale when the half is not RUN in that
@@ -937,15 +939,39 @@ in RUN, and in a cycle that is not RUN the core half grants no pointer-cache
 lookup and pushes nothing. The state synchronizers reset to 00, so a half
 leaves STOP only once the other half's real state has passed both stages.
 
-Each FIFO is the conventional Gray-pointer design. A push writes the word and
-advances the binary and Gray pointers at the writer's edge. ``empty`` is read
-Gray equal to the second synchronizer stage of the write Gray, and ``full`` is
-write Gray equal to the second stage of the read Gray with its two top bits
-inverted. Both are combinational from the current registers, and the reader
-takes the word at its binary pointer combinationally. The ``walk_rready`` flop
-loads 1 when the next state is not RUN, else whether the FIFO is not full
-with the write Gray after the edge against the read Gray's second stage before
-it. The indication thus always reaches the other half before a pointer
+Pointers and words have no reset, and one half keeps reading them while the
+other half's domain is reset. A pointer and the word it covers must therefore
+move on one decision at every edge, whatever a reset pin or a port input does
+between edges. The address FIFO is the conventional Gray-pointer design. A
+push writes the word and advances the binary and Gray pointers at the core
+edge, and its push, pop and clear terms come from registers alone, so they
+are settled at every edge. ``empty`` is read Gray equal to the second
+synchronizer stage of the write Gray, and ``full`` is write Gray equal to the
+second stage of the read Gray with its two top bits inverted. Both are
+combinational from the current registers, and the reader takes the word at
+its binary pointer combinationally.
+
+The data FIFO's push holds ``walk_rvalid``, ``walk_rid`` and the fabric
+reset, which can all change between edges when ``fabric_rst_n`` falls. Its
+write side works in three steps:
+
+#. Every edge in RUN with ``rready`` high writes the port's beat into the next
+   free word, unless the pushes taken so far fill the FIFO. That enable comes
+   from registers, and the free word is not yet shown to the core half, so a
+   write without a push is harmless.
+#. One flop (``w_taken``) takes the push, and the write pointer counts it at
+   the next edge.
+#. A second flop (``w_kept``) takes ``w_taken`` at the next edge only while
+   ``fabric_rst_n`` and the synchronized fabric reset are high, and only that
+   flop advances the Gray pointer that the core half reads.
+
+A beat taken at an edge around which ``fabric_rst_n`` fell is therefore
+never shown. The reset pin's paths are bounded to 1,176 ps, less than a
+``fabric_clk`` period, so a pin that fell before one edge is low at the next.
+Each push is decided by one flop with a whole cycle to settle, and a beat
+reaches the core half two ``fabric_clk`` edges later than a plain FIFO would
+show it. The ``walk_rready`` flop loads 1 when the next state is not RUN,
+else whether the FIFO has room after the edge, counting the pushes taken. The indication thus always reaches the other half before a pointer
 is cleared, and neither half restarts before both pointers are clear and seen
 clear. A READY half reset to STOP changes two bits; a half that sees the
 passing code RUN may start early, sees STOP a cycle later and stops again,
@@ -992,8 +1018,11 @@ ID, the crossing synchronizers, and all valid and control bits, the
 pseudo-LRU and pointer-cache LRU bits included. Skid words, stage payloads,
 miss-buffer and walk-slot payloads and FIFO words have no reset. Nor have the
 miss-buffer entry states, walk links and age rows, whose every use is
-qualified by the entry's valid bit, which clears. During that time no op issues, no macro is
-enabled, and no FIFO word or pointer changes.
+qualified by the entry's valid bit, which clears. During that time no op
+issues and no macro is enabled. A FIFO push, pop or clear that registers
+decided before the first edge with the synchronized reset low still takes
+place at that edge, and no FIFO word or pointer changes after it until the
+reset is released. A data FIFO beat taken at that edge is never shown.
 
 Each ``reset_sync`` has two stages. A domain's flops leave reset at the third
 rising edge of its clock after its reset pin rises, and ``req_ready`` (core)
