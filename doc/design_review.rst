@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any RTL was written, by working concrete cases
 through it. A second reading of the plan against the requirements added the
-cases S1 to S5. Each row gives the failing case in short, its severity, what
+cases S1 to S6. Each row gives the failing case in short, its severity, what
 the specification now says, and the bench run or flow step that covers it.
 Bench runs are named by their ``+test`` argument (see ``design.json``).
 
@@ -112,13 +112,31 @@ Findings
      - high
      - The crossing state machine stops both halves, clears the pointers only
        after the other half is seen stopped, and restarts only when both
-       pointers are seen clear.
+       pointers are seen clear. A pointer and its word move on one decision
+       at every edge (S6).
      - run ``fabric_reset`` (reset at several offsets). The bench runs
        without delays, so it shows the protocol, not the skew between two
        synchronizers; the structure is left to the ``crossings`` check,
        which passed (7 of 7 items) in the whole sign-off runs on the routed
        database of both passes (``runs/signoff-first.rst``,
        ``runs/signoff-second.rst``).
+   * - S6
+     - A reset pin, or ``walk_rvalid`` falling with the fabric's reset,
+       changes a push term inside the setup window of the write edge. The
+       pointer flops take the push and the word gate does not, and the half
+       still in RUN pops a word that was never written: a walk completes
+       with an old beat (wrong page), or an old address is read again on an
+       ID with a read outstanding.
+     - high
+     - The address FIFO's push, pop and clears come from registers alone,
+       and the AR register loads only when empty. The data FIFO writes the
+       next free word under a registered enable, takes the push in one flop
+       and shows it to the core half one edge later only while the reset pin
+       and the synchronized reset are high.
+     - ``make crossing-race`` (800 trials, each with one reset edge at which
+       the word gates see the reset and the pointers do not): passes;
+       ``make crossing-race-selftest`` shows both cases on the RTL before
+       the mend; runs ``core_reset`` and ``fabric_reset``
    * - M1
      - A read waits in the fabric half's AR register with walk_arready low
        across a core reset and is accepted after the crossing restarts. Its

@@ -24,6 +24,6 @@ signoff-early: flow-place
 ci:
 	scripts/ci_steps.sh lint signoff-function signoff-function-eco eco-lint \
 	  eco-base-unchanged eco-base-unchanged-selftest test-sizes fourstate fourstate-selftest eco-fourstate \
-	  trace-compare trace-compare-selftest power-duty \
+	  trace-compare trace-compare-selftest power-duty crossing-race crossing-race-selftest \
 	  flow-place signoff-early check-floorplan check-floorplan-selftest \
 	  check-scan check-scan-selftest
