@@ -1598,9 +1598,9 @@ module iommu_model #(
     end
 
     // A beat is shown to the core half two edges after it was taken, and only if the
-    // fabric's reset pin and synchronized reset were high at the edge in between.
+    // synchronized fabric reset was high at the edge in between.
     data_taken <= data_push && !fabric_clear;
-    data_kept <= data_taken && fabric_rst_n && fabric_live && !fabric_clear;
+    data_kept <= data_taken && fabric_live && !fabric_clear;
   end
 
 endmodule

@@ -176,7 +176,7 @@ module iommu_walk_bridge
   // R beats; outside RUN every beat is taken and dropped
   assign r_push = rst_n && run && r_accept && !stale[walk_rid];
   assign r_write = run && rready;
-  assign r_keep = rst_pin_n && rst_n;
+  assign r_keep = rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
