@@ -105,9 +105,10 @@ input in the same cycle.
      - block
      - Once high, stays high with an unchanged address and ID until the
        transfer, also across a core reset. It falls at once when
-       ``fabric_rst_n`` falls. While it is low, ``walk_araddr`` and
-       ``walk_arid`` keep the last address and ID taken, and both are zero
-       from the fabric reset until the first read is taken.
+       ``fabric_rst_n`` falls. After a transfer it stays low for at least
+       one cycle. While it is low, ``walk_araddr`` and ``walk_arid`` keep the
+       last address and ID taken, and both are zero from the fabric reset
+       until the first read is taken.
    * - walk_arready
      - fabric
      - Free.

@@ -706,7 +706,7 @@ behind the start's reduction of ``O`` (``runs/eco-keep-trial.rst``).
 ``make eco-base-unchanged`` synthesizes the RTL of the freeze commit and
 ``rtl/`` with one Yosys script (``read_slang``, ``synth -flatten``,
 ``opt_clean -purge``, ``write_verilog -noattr``) and compares the two
-netlists as text. They are identical, 52,873 generic cells.
+netlists as text. They are identical, 52,895 generic cells.
 ``make eco-base-unchanged-selftest`` runs the same comparison with the
 patched copy on the working side, and it must fail.
 ``make eco-size`` compares those two netlists by cell kind.
@@ -715,7 +715,7 @@ patched copy on the working side, and it must fail.
 Measure (generic Yosys cells)                   ``iommu``   iommu_eco   Added
 ==============================================  ==========  ==========  =======
 flops, whole block (``make eco-size``)          8,930       8,932       2
-cells, whole block (``make eco-size``)          52,873      53,037      164
+cells, whole block (``make eco-size``)          52,895      53,144      249
 cells, ``iommu_missbuf`` alone, 12 entries      9,769       9,800       31
 cells, the new term alone                                               27
 ==============================================  ==========  ==========  =======

@@ -6,21 +6,25 @@ Release 1.1 (in progress)
 
 Release 1.1 brings the block's power at TT on the workload under the
 specification's new target of 50 mW, against 65.67 mW in release 1.0.1,
-with the function, ports, outline and every other target unchanged. It is
-not released yet:
+and mends the walk crossing, with the ports, outline and every other target
+unchanged. It is not released yet:
 
-- The RTL is frozen at ``8cdb6d8``. Each SRAM is clocked through its own
+- The RTL is frozen at ``361f04d``. Each SRAM is clocked through its own
   clock gate, and the cache ways are read only when they can hold a valid
-  entry. ``make trace-compare`` shows every output equal to 1.0.1's on
-  every clock edge of all 11 bench runs.
+  entry. ``make trace-compare`` shows every output equal on every clock
+  edge of all 11 bench runs to 1.0.1's RTL with the same crossing mend.
+- The crossing FIFOs move a pointer and its word on one decision at every
+  edge, so a reset of one domain in mid-traffic can no longer let the other
+  half pop a word that was never written (``make crossing-race``). Walk
+  beats reach the core half two ``fabric_clk`` cycles later than in 1.0.1,
+  and the walk master issues at most one read every second cycle.
 - The flow places each SRAM's gate at its clock pin, sized to ICGx5, and
   the closure stage reads the flow SDC after the routed parasitics.
-- The base built from ``8cdb6d8`` and closed measures 44.06 mW in
-  sign-off's power check (44.32 mW estimated at its clock tree).
+- The base built from ``8cdb6d8``, before the mend, measured 44.06 mW in
+  sign-off's power check.
 
-Open: one scan-link hold miss of 5.4 ps at FF in that base's sign-off
-run, the late change on the base, the release run, the views and this
-note's final form (``runs/power-recovery.rst``).
+Open: the layout and sign-off of both levels from ``361f04d``, the release
+run, the views and this note's final form (``runs/crossing-mend.rst``).
 
 Release 1.0.1
 -------------

@@ -414,7 +414,10 @@ if {[info exists ::env(ECO_SIZE)] && $::env(ECO_SIZE)} {
       lappend held_nets $net
     }
   }
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  # A pin swap on a new cell would reconnect a held net, which the database
+  # refuses (ODB-0372), so swaps are left out.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -repair_tns 100
   foreach net $held_nets {
     $net setDoNotTouch 0
   }

@@ -4,7 +4,7 @@ TRACE_BUILD := build/trace
 TRACE_RELEASE := 3145093
 # the crossing mend, as a patch made by make trace-mend-patch
 TRACE_MEND := tests/trace/crossing_mend.patch
-TRACE_MEND_RANGE := 8cdb6d8 4bc7eb1
+TRACE_MEND_RANGE := 8cdb6d8 361f04d
 TRACE_BAD := $(TRACE_BUILD)/bad
 TRACE_SELFTEST_RUNS := test=workload
 

@@ -81,6 +81,12 @@ power 8cdb6d8       5_1 grt      12       not timed            -            -   
 power 8cdb6d8       6_final      12       -5.2 / -5 ps         -            +0.1 ps FF    0         0       closure's view
 power 8cdb6d8       closure      12       +51.4 / 0 ps         -            -5.4 ps FF    0         0       44.06 mW (sign-off
                                                                                                             power); 52.3% start
+mend 4bc7eb1        4_cts        12       +8.0 / 0 ps          -            -0.6 ps       n/a       n/a     52.5% start
+mend 4bc7eb1        5_1 grt      12       not timed            -            -             0         n/a     559 mm of wire
+mend 4bc7eb1        6_final      12       -12.4 / -49 ps       -            -14.9 ps FF   0         0       closure's view
+mend 4bc7eb1        closure      12       +47.8 / 0 ps         -            -9.1 ps FF    0         0       45.336 mW (sign-off
+                                                                                                            power); sign-off
+                                                                                                            FAIL, 4 checks
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from
@@ -104,6 +110,7 @@ same way (FF hold: -334.4 ps), and so are ``route-channel`` (FF hold:
 row, which reuses that SPEF (FF hold: +2.1 ps). The ``gap trial`` row is timed with
 global-route parasitics (``estimate_parasitics -global_routing``) on the
 tree database of a trial floorplan; it is not routed.
-The ``power`` rows (``power-recovery.rst``) give the flow's own figures
+The ``power`` rows (``power-recovery.rst``) and the ``mend`` rows
+(``crossing-mend.rst``) give the flow's own figures
 after the tree's repair at 4_cts, and the closure stage's view (flow SDC
 after the routed parasitics, hold at FF) at 6_final and after closure.

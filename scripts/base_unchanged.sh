@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-frozen=${ECO_BASE_COMMIT:-4bc7eb1}
+frozen=${ECO_BASE_COMMIT:-361f04d}
 working_rtl=${ECO_CHECK_RTL:-rtl}
 build=${1:-build/eco/base_unchanged}
 nldm=${FLOW_HOME:-/nonexistent}/platforms/asap7/lib/NLDM

@@ -16,15 +16,11 @@ odb = "build/flow/results/asap7/iommu/$eco.odb"
 gds = "build/flow/results/asap7/iommu/$eco.gds"
 
 # Frozen against the start. The two flops of the change join existing clock
-# leaves, and the gates that the patch leaves without a load are removed.
-# The removed gates are named by the start database: this is the patch's own
-# list ("removed cells" in eco_patch.txt of the variant eco) from make
-# flow-eco on the base's final database, closure/6_final.
+# leaves. Cells that the patch leaves without a load would be removed and
+# listed here by their start names ("removed cells" in eco_patch.txt of the
+# variant eco); make flow-eco on the base's final database removes none.
 [frozen]
 start = "build/flow/results/asap7/iommu/$start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_tlb.cmp_strict*", "u_tlb.sel_strict*",
-          "_86265_", "_86264_", "_82202_", "_82201_", "_85092_", "_85665_", "_84458_",
-          "_86838_", "_88888_", "_88887_", "_82892_", "_83488_", "_86915_", "_88124_",
-          "_88702_", "_82198_", "_82197_", "_82196_", "_82195_", "_82194_"]
-reason = "u_tlb.cmp_strict and u_tlb.sel_strict are the change's two flops, each on the clock leaf of its nearest scan flop; the other names are gates of the start that the patch left without a load (doc/plan.rst, Strictly ordered reads)"
+except = ["u_tlb.cmp_strict*", "u_tlb.sel_strict*"]
+reason = "u_tlb.cmp_strict and u_tlb.sel_strict are the change's two flops, each on the clock leaf of its nearest scan flop; the patch removes no cell of the start (doc/plan.rst, Strictly ordered reads)"

@@ -1,0 +1,137 @@
+Crossing mend: reset races at the FIFO write edge, and the block laid out again
+===============================================================================
+
+Both crossing FIFOs took a push in two places at the write edge: the pointer
+flops at their D pins and the word's clock gate at its enable. Pointers and
+words have no reset, and the half on the other side keeps reading them while
+one domain is reset. The push terms held ``rst_n`` from ``reset_sync``, which
+falls with the pin between edges, and the data FIFO's push also held
+``walk_rvalid``, which the fabric's subordinate drops when ``fabric_rst_n``
+falls. A fall inside the setup window could close the gate while the pointer
+still advanced, and the other half, still in RUN, then popped a word that was
+never written.
+
+Test first
+----------
+
+``make crossing-race`` (``tests/crossing/``) runs a main and a shadow copy of
+``iommu`` in lock-step. At one edge per trial the shadow sees the reset pin
+fall 40 ps before the edge (for a fabric reset, with ``walk_rvalid`` dropped
+and ``walk_rdata`` scrambled), the main copy 10 ps after it, and the latches
+of the raced FIFO's word gates in the main copy are forced to the shadow's.
+The pointer logic thus takes the push as it stood before the fall, and the
+gates see it after. 800 trials sweep edges 240 to 339 of either clock over
+four seeds.
+
+On the RTL before the mend (``8cdb6d8``, ``make crossing-race-selftest``)
+every race edge with a push in flight failed, 114 at the data FIFO and 103
+at the address FIFO::
+
+  crossing: CASE 1 FAIL fabric edge 288 seed 1 at 369.851 ns: egress kind 1 status 4 addr 0939002168 ...
+    request tag 57 ... expects kind 0 status 0 addr e2a2983168 stash 3d cache 3
+  crossing: CASE 2 FAIL core edge 245 seed 1 at 292.191 ns: walk_arid 2 read of 0080006020 while the read of 0080006020 on that ID is outstanding
+  crossing: WORD FAIL core edge 244 seed 1 at 289.691 ns: address FIFO popped 000000000080005018 where the oldest push not yet popped is 000000000080003010
+
+A DMA write that had to leave with cause 7 left with cause 4 from an older
+beat's page key, others left with a wrong physical address, and a core reset
+made the fabric half issue an old address on an ID that still had a read
+outstanding.
+
+Fix
+---
+
+``4bc7eb1`` makes every pointer and its word move on one decision:
+
+- The address FIFO's push (``ar_push``), the data FIFO's pop (``r_pop``) and
+  all four clears come from registers alone. ``rst_n`` is gone from them, so
+  a push, pop or clear decided before the first reset edge still happens at
+  that edge, consistently.
+- The AR register loads only when it is empty, so ``ar_pop`` no longer holds
+  ``walk_arready``. It issues at most one read every second cycle.
+- The data FIFO (``LATE_PUBLISH``) writes the next free word whenever
+  ``run && rready`` is high and its own count leaves a word free. One flop
+  takes the push, and a second takes it at the next edge only while
+  ``fabric_rst_n`` and the synchronized reset are high. Only the second
+  flop moves the Gray pointer that the core half reads. The pin's paths are
+  bounded to 1,176 ps, so a beat taken at an edge that the reset may have
+  changed is never shown. Walk beats reach the core two ``fabric_clk``
+  edges later than before.
+
+The reference model follows, the late change's patch is rebased (it applies
+with no offset), and ``make trace-compare`` now compares against release
+1.0.1's RTL with the same mend (``tests/trace/crossing_mend.patch``). After
+the mend, ``make crossing-race`` passes with 103 data and 93 address race
+edges that had a push in flight, the 11 bench runs and the late change's 12
+pass, and ``trace-compare`` finds every output equal on every edge.
+
+What the test leaves out: only the split in which the pointer sees the value
+before the fall and the gate after it is modelled, the word data always
+takes the value before the fall, races of a pop or clear during the
+reader's own reset are not injected, and each trial has one race edge with
+fixed reset lengths.
+
+Layout of 4bc7eb1
+-----------------
+
+The block was laid out once from ``4bc7eb1`` with the flow and closure of
+release 1.1 (``make flow-closure-final``, 12 threads):
+
+===========  ===================  ============  =========================
+Stage        Setup WNS / TNS      Hold WNS      Notes
+===========  ===================  ============  =========================
+4_cts        +8.0 / 0 ps          -0.6 ps       flow's figures, both
+                                                corners; start 52.5%
+5_1 grt      not timed            -             559 mm of wire, no
+                                                overflow
+5_2 route    -                    -             0 violations
+6_final      -12.4 / -48.6 ps     -14.9 ps FF   closure's view
+closure      +47.8 / 0 ps         -9.1 ps FF    3 hold misses left after
+                                                28 hold swaps; ordering
+                                                loop +64.9 ps
+===========  ===================  ============  =========================
+
+``signoff run signoff/iommu.toml --record`` on its ``closure/6_final``
+ended ``SIGNOFF FAIL iommu (not signed off): 24 passed; failed: crossings,
+slack, clocks, electrical``. Its power check gave 45.336 mW at TT on the
+workload (44.06 mW before the mend), setup +47.8 ps, and 51,484
+synthesized cells. The figures it wrote to ``runs/signoff.csv`` were not
+kept, since this layout is not the release's. Each failure has a cause that
+the next layout must remove:
+
+- ``crossings``: ``fabric_rst_n to u_data_fifo.g_late.w_kept: stage 1 of 2
+  (u_data_fifo.g_late.w_kept) must feed one flip-flop of its own clock and
+  nothing else``. The raw pin reached ``w_kept`` outside ``reset_sync``.
+  ``361f04d`` keeps the FIFO on the synchronized reset alone
+  (``w_keep = rst_n``). That reset falls with the pin through
+  ``reset_sync``'s clear, so a beat that the reset may have changed is still
+  never shown, and the bench, ``crossing-race`` and ``trace-compare`` pass
+  on it.
+- ``slack``: hold -9.1 ps at FF in both modes, on three scan links
+  (``u_missbuf.entry_root[62]`` QN to ``entry_root[90]`` SI).
+- ``electrical``: one pin over the slew limit, ``_73138_/A`` at 0.361 ns
+  against 0.32 ns, at SS in both modes.
+- ``clocks``: port-register skew 66.8 ps against 58.8 ps on ``core_clk``
+  (48 of 730 port registers over). The worst is
+  ``u_intake.g_skid[1].word[12]``, clocked at 368 ps against a mean of
+  302 ps. The closure's hold fix (``CLOSURE_HOLD_REGISTERS``) moves the
+  clock buffers of skid entry 1's gate to RVT, which delays every word of
+  that entry.
+
+drc, lvs, routing, equiv, gatesim, ir, power, mutants and coverage passed.
+The mutant draw of the new netlist leaves one survivor, ``fill_v[3]`` of the
+walker stuck at 0 (``rtl/iommu_walker.sv:441``). The draw still passes its
+bar, and the bench is locked for this release, so no better test was added.
+
+The late change did not build on this base. ``make flow-eco`` stopped in its
+sizing step with ``[ERROR ODB-0372] Attempt to disconnect iterm eco_cell_10/C
+of dont_touch net``: ``repair_timing`` tried a pin swap on a new cell whose
+input net is held. ``eco/strict_reads.tcl`` now repairs with
+``-skip_pin_swap``. That change has not been run on a routed base yet.
+
+Open
+----
+
+The layout of ``361f04d`` was started and had not finished when this record
+was written. Its hold and slew misses need a routed fix, and the skid
+register's clock needs another hold fix or a closure margin, before both
+levels can be signed off again.

@@ -77,38 +77,42 @@ PASS**, 30 checks passed, and its own checks passed (`runs/release-1.0.1.rst`).
 
 Release 1.0.1 is signed off on both revisions. Release 1.1 adds a power
 target of at most 50 mW at TT on the workload, which 1.0.1's 65.67 mW does
-not meet, and is in progress:
+not meet, and is in progress. It also carries a mend of the walk crossing,
+which changes the RTL of both revisions, so the block is laid out again
+from the mended RTL.
 
-- The RTL of 1.1 is frozen at **`8cdb6d8`**. Each SRAM is clocked through
+- The RTL of 1.1 is frozen at **`361f04d`**. Each SRAM is clocked through
   a clock gate on its own access enable, and a cache way is read only for
-  an op that uses its word and only while the way holds a valid entry. The
-  ports and every output on every cycle are those of 1.0.1: `make
-  trace-compare` runs all 11 bench runs on both RTLs and finds their
-  outputs equal on every clock edge (its self-test catches a changed
-  copy). Hit latency stays 5 and throughput 1.0.
-- Measured power: **44.06 mW** at TT on the workload, by sign-off's power
-  check of the base built from `8cdb6d8` and closed (`closure/6_final`),
-  against 65.67 mW for 1.0.1. The estimate on its clock-tree netlist was
-  44.32 mW (`make power-estimate`).
-- That base's sign-off run ended SIGNOFF FAIL, 27 checks passed: `slack`
-  fails one scan link by 5.4 ps of hold at FF
-  (`u_walker.g_slot[6].result_q[40]` to `g_slot[1].result_q[40]`), with
-  setup at +51.4 ps, and `record` differs from 1.0.1's record, as the new
-  power and wire length must. The project's own checks pass
-  (`runs/power-recovery.rst`).
-- An earlier version (`c20d733`) was routed and closed too, at 43.788 mW,
-  and dropped because its starting utilization (53.8%) missed the 52%
-  target on the frozen outline.
-- Open: a hold buffer on that scan link by a routed ECO and the base's
-  sign-off, the late change on the new base, the release run of 1.1, its
+  an op that uses its word and only while the way holds a valid entry.
+  Hit latency stays 5 and throughput 1.0.
+- The crossing FIFOs now move a pointer and its word on one decision at
+  every edge, whatever a reset pin or port input does between edges
+  (`doc/plan.rst`, Crossing state). Before, a reset that fell close to an
+  edge could let the other half pop a word that was never written: a walk
+  then completed with an old beat (a DMA to the wrong page), or an old
+  address was read again on an ID with a read outstanding. `make
+  crossing-race` shows both cases on the RTL before the mend and passes on
+  the mended RTL (`runs/crossing-mend.rst`). Walk beats reach the core
+  half two `fabric_clk` cycles later, and the AR register issues at most
+  one read every second cycle.
+- `make trace-compare` runs all 11 bench runs on the RTL and on 1.0.1's
+  RTL with the same crossing mend, and finds every output equal on every
+  clock edge, so the power changes alter no output.
+- Layout of `4bc7eb1`, the mend's first version: routed clean and closed
+  to +47.8 ps of setup. Its sign-off failed `crossings` (the raw fabric
+  reset pin reached a FIFO flop, mended in `361f04d`), hold by 9.1 ps at FF
+  on three scan links, one slew pin (0.361 ns against 0.32 ns) and
+  port-register skew (66.8 ps against 58.8 ps) (`runs/crossing-mend.rst`).
+- Open: the layout of `361f04d` (started, not finished), a routed hold
+  and slew fix, the skid entry's late clock after the closure's hold fix,
+  the late change on the new base (`eco/strict_reads.tcl` now skips pin
+  swaps, untested on a routed base), both sign-offs, the release run, its
   views and release note.
-- CI (`.ci/run`'s steps, empty `HOME`) passed all 19 steps on a clean clone
-  of `28db25c`, which holds this RTL. Its first run stopped during
-  `flow-place` for a reason that was not found, and the six steps from
-  `flow-place` on were run again in the same clone. Later commits change
-  documents, records and the power scripts, which CI does not run.
-- Where the power went in 1.0.1 and why: `runs/power-baseline.rst`. The
-  plan's power section gives the budget by category.
+- The power measured before the mend: **44.06 mW** at TT on the workload
+  by sign-off's power check of the base built from `8cdb6d8`, against
+  65.67 mW for 1.0.1 (`runs/power-recovery.rst`).
+- CI (`.ci/run`'s steps, empty `HOME`) passed on a clean clone of
+  `28db25c`; the steps now include `crossing-race` and its self-test.
 
 The figures and the state of 1.0.1 (commit `d0e66fe`):
 
@@ -128,7 +132,7 @@ The figures and the state of 1.0.1 (commit `d0e66fe`):
 |---|---|---|---|
 | 1.0 | `05edbf0` (flow), RTL `eb8e5d2` | signed off, both levels | a clean clone's `make signoff`, with the closure stage of `05edbf0` (steps in `runs/release-1.0.rst`); the same databases as `d0e66fe` gives |
 | 1.0.1 | `d0e66fe`, RTL `eb8e5d2` | signed off, both levels, same databases as 1.0 | `git checkout d0e66fe && make signoff SIGNOFF_FLAGS=--release` (`runs/release-1.0.1.rst`) |
-| 1.1 | RTL `8cdb6d8` | in progress: base closed, one hold miss open | `make signoff SIGNOFF_FLAGS=--release` once released |
+| 1.1 | RTL `361f04d` | in progress: to be laid out again after the crossing mend | `make signoff SIGNOFF_FLAGS=--release` once released |
 
 Changes of release 1.0.1 (`doc/release.rst`):
 
@@ -152,10 +156,10 @@ Both closure and ECO stages route the whole block again from its guides
 database did not converge (`runs/closure-eco.rst`).
 
 The RTL of releases 1.0 and 1.0.1 is frozen at commit `eb8e5d2` (49,965
-synthesized cells); the RTL of release 1.1 at `8cdb6d8`, which changed it
-for power only. After freeze, an RTL change needs a reason
+synthesized cells); the RTL of release 1.1 at `361f04d`, which changed it
+for power and mended the crossing FIFOs. After freeze, an RTL change needs a reason
 from a report, a review finding or a failing test, written in its commit
-message. `rtl/` holds the frozen RTL of 1.1 as it stood at `8cdb6d8`. The late
+message. `rtl/` holds the frozen RTL of 1.1 as it stood at `361f04d`. The late
 change to the RTL, the reference model and the testbench is one patch,
 `eco/strict_reads.patch`, which `make eco-src` applies to a copy in
 `build/eco/src`; the ECO's synthesis, its checks and
@@ -173,7 +177,7 @@ the project builds. The Murphi models need the `rumur` package.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test suite that CI runs: lint, `signoff run --only lock,design,bench,mutants,coverage` for both revisions, the late change's lint, base-unchanged proof and four-state check, the credits case at 12, 16 and 20 entries, the four-state reset check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan-chain checks with their self-tests |
+| `make ci` | the test suite that CI runs: lint, `signoff run --only lock,design,bench,mutants,coverage` for both revisions, the late change's lint, base-unchanged proof and four-state check, the credits case at 12, 16 and 20 entries, the four-state reset check, the output trace compare against 1.0.1, the SRAM duty count, the crossing reset race with its self-test, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan-chain checks with their self-tests |
 | `make signoff` | both levels from a clean checkout to GDS. For `iommu`: the flow and the closure ECO, the whole `signoff run signoff/iommu.toml`, and the project's own checks (scan shift simulation, four-state simulation, floorplan, cell counts and SLVT share, routing layers), each with its self-test. For `iommu_eco`: `make flow-eco` on the base's final database, the whole `signoff run signoff/iommu_eco.toml`, the base-unchanged proof and the ECO targets (the scan shift on its netlist among them), each with its self-test, the four-state check of its RTL, and its cells, SLVT share and routing layers. It prints one verdict line per level and fails when either level fails; `make signoff-own` and `make signoff-own-eco` run the own checks alone |
 | `make views` | hand-off views from the routed database: GDS, LEF, Liberty at each corner, netlist, SPEF and an SDC for each mode and corner that loads on its own; `make views-timing` times the views alone in OpenSTA |
 | `make bench` | the testbench's runs against the reference model, without `signoff` |
