@@ -314,12 +314,12 @@ after release 1.0. The findings H1 to H5 change no signed-off layout.
        define, so the frozen design's sources are no longer those of the
        freeze.
      - medium
-     - ``rtl/`` is back at ``eb8e5d2``. The change is one patch
+     - ``rtl/`` holds the frozen RTL unchanged. The change is one patch
        (``eco/strict_reads.patch``) that ``make eco-src`` applies to a copy
        in ``build/eco/src``, which the ECO's synthesis, checks and design
        file read.
-     - ``git diff eb8e5d2 -- rtl`` empty; ``make eco-base-unchanged``
-       passes; the copy's synthesis gives the released ECO netlist; both
+     - ``make eco-base-unchanged`` passes against the freeze commit that
+       the README names; the copy's synthesis gives the released ECO netlist; both
        revisions' bench, mutants, coverage, lint and four-state checks pass
        (``runs/eco-patch.rst``)
    * - H3
