@@ -105,7 +105,9 @@ the next layout must remove:
   (``w_keep = rst_n``). That reset falls with the pin through
   ``reset_sync``'s clear, so a beat that the reset may have changed is still
   never shown, and the bench, ``crossing-race`` and ``trace-compare`` pass
-  on it.
+  on it. ``signoff run signoff/iommu.toml --only crossings -D
+  final=base/4_cts`` on the clock-tree database of ``361f04d`` passed, 7 of
+  7 items.
 - ``slack``: hold -9.1 ps at FF in both modes, on three scan links
   (``u_missbuf.entry_root[62]`` QN to ``entry_root[90]`` SI).
 - ``electrical``: one pin over the slew limit, ``_73138_/A`` at 0.361 ns
@@ -131,7 +133,8 @@ input net is held. ``eco/strict_reads.tcl`` now repairs with
 Open
 ----
 
-The layout of ``361f04d`` was started and had not finished when this record
-was written. Its hold and slew misses need a routed fix, and the skid
+The layout of ``361f04d`` reached the clock tree at +15.7 ps of setup and
++8.9 ps of hold (the flow's figures) and 553 mm of global route, and was in
+detailed routing when this record was written. Its hold and slew misses need a routed fix, and the skid
 register's clock needs another hold fix or a closure margin, before both
 levels can be signed off again.

@@ -87,6 +87,8 @@ mend 4bc7eb1        6_final      12       -12.4 / -49 ps       -            -14.
 mend 4bc7eb1        closure      12       +47.8 / 0 ps         -            -9.1 ps FF    0         0       45.336 mW (sign-off
                                                                                                             power); sign-off
                                                                                                             FAIL, 4 checks
+mend 361f04d        4_cts        12       +15.7 / 0 ps         -            +8.9 ps       n/a       n/a     52.3% start
+mend 361f04d        5_1 grt      12       not timed            -            -             0         n/a     553 mm of wire
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from

@@ -103,7 +103,11 @@ from the mended RTL.
   reset pin reached a FIFO flop, mended in `361f04d`), hold by 9.1 ps at FF
   on three scan links, one slew pin (0.361 ns against 0.32 ns) and
   port-register skew (66.8 ps against 58.8 ps) (`runs/crossing-mend.rst`).
-- Open: the layout of `361f04d` (started, not finished), a routed hold
+- Layout of `361f04d`: clock tree at +15.7 ps of setup and +8.9 ps of
+  hold (flow's figures), 52.3% starting utilization; sign-off's
+  `crossings` check passes on that database (7 of 7). It was being routed
+  when these figures were written.
+- Open: the routed layout of `361f04d` and its closure, a routed hold
   and slew fix, the skid entry's late clock after the closure's hold fix,
   the late change on the new base (`eco/strict_reads.tcl` now skips pin
   swaps, untested on a routed base), both sign-offs, the release run, its
