@@ -105,7 +105,13 @@ the next layout must remove:
   (``w_keep = rst_n``). That reset falls with the pin through
   ``reset_sync``'s clear, so a beat that the reset may have changed is still
   never shown, and the bench, ``crossing-race`` and ``trace-compare`` pass
-  on it. ``signoff run signoff/iommu.toml --only crossings -D
+  on it. The path from the pin through ``reset_sync``'s clear to
+  ``w_kept``'s D is covered by the pin's 1,176 ps bound only once OpenSTA
+  times through clear arcs (``sta_preset_clear_arcs_enabled``). A one-off
+  session with that setting on the 4bc7eb1 layout (its routed SPEF, SS)
+  gave an arrival of 270.0 ps and +888.1 ps of slack, through
+  ``u_fabric_reset_sync.sync_stage2`` (107.2 ps from its clear) and four
+  gates. The project has no check that repeats it. ``signoff run signoff/iommu.toml --only crossings -D
   final=base/4_cts`` on the clock-tree database of ``361f04d`` passed, 7 of
   7 items.
 - ``slack``: hold -9.1 ps at FF in both modes, on three scan links
