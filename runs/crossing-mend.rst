@@ -140,7 +140,8 @@ Open
 ----
 
 The layout of ``361f04d`` reached the clock tree at +15.7 ps of setup and
-+8.9 ps of hold (the flow's figures) and 553 mm of global route, and was in
-detailed routing when this record was written. Its hold and slew misses need a routed fix, and the skid
++8.9 ps of hold (the flow's figures) and 553 mm of global route. Its
+detailed route was stopped in the second iteration, unfinished, and is to
+be run again. Its hold and slew misses need a routed fix, and the skid
 register's clock needs another hold fix or a closure margin, before both
 levels can be signed off again.

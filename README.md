@@ -105,8 +105,8 @@ from the mended RTL.
   port-register skew (66.8 ps against 58.8 ps) (`runs/crossing-mend.rst`).
 - Layout of `361f04d`: clock tree at +15.7 ps of setup and +8.9 ps of
   hold (flow's figures), 52.3% starting utilization; sign-off's
-  `crossings` check passes on that database (7 of 7). It was being routed
-  when these figures were written.
+  `crossings` check passes on that database (7 of 7). Its detailed route
+  was stopped unfinished and is to be run again.
 - Open: the routed layout of `361f04d` and its closure, a routed hold
   and slew fix, the skid entry's late clock after the closure's hold fix,
   the late change on the new base (`eco/strict_reads.tcl` now skips pin
