@@ -115,8 +115,9 @@ from the mended RTL.
 - The power measured before the mend: **44.06 mW** at TT on the workload
   by sign-off's power check of the base built from `8cdb6d8`, against
   65.67 mW for 1.0.1 (`runs/power-recovery.rst`).
-- CI (`.ci/run`'s steps, empty `HOME`) passed on a clean clone of
-  `28db25c`; the steps now include `crossing-race` and its self-test.
+- CI (`.ci/run`, empty `HOME`) passed all 21 steps on a clean clone of
+  `c3cb89c` in 2,375 s, `crossing-race` and its self-test among them.
+  Later commits change documents only.
 
 The figures and the state of 1.0.1 (commit `d0e66fe`):
 
