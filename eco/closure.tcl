@@ -206,6 +206,58 @@ note "clock: $swapped buffers above late port registers swapped to SLVT"
 source $::env(PROJECT_DIR)/eco/port_repeaters.tcl
 port_repeaters $::env(CLOSURE_PORT_REPEAT) $::env(CLOSURE_PORT_BUFFER) port_repeater note
 
+# Parasitics of the nets that the moves and repeaters changed
+# A moved leaf buffer's input net reaches further and loads its driver, so
+# its sibling leaves clock later. With the base's SPEF those nets kept the
+# wires of the base route: on the 4bc7eb1 layout the stage read +29.9 ps of
+# hold at u_missbuf.entry_root[90]/SI before its repair, where the route
+# gave -17.0 ps and sign-off -9.1 ps after the hold swaps. As in the late
+# change's stage (eco/strict_reads.tcl), the touched nets' sections of the
+# placement estimate replace theirs in a copy of the base SPEF
+# (scripts/spef_splice.py), which is read alone for both corners; the same
+# probe then read +2.1 ps. The estimate also becomes the source that repair
+# uses for the nets that it changes.
+proc touched_nets {} {
+  global was block
+  array set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed [expr {![info exists was($name)]}]
+    if {!$changed} {
+      lassign $was($name) location master
+      set changed [expr {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]}]
+    }
+    if {$changed} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          set touched([$net getName]) 1
+        }
+      }
+    }
+  }
+  return [lsort [array names touched]]
+}
+set moved_nets [touched_nets]
+if {[llength $moved_nets] > 0} {
+  foreach stale [glob -nocomplain $out/closure_estimate*.spef] {
+    file delete $stale
+  }
+  estimate_parasitics -placement -spef_file $out/closure_estimate.spef
+  set listing [open $out/closure_touched_nets.txt w]
+  puts $listing [join $moved_nets "\n"]
+  close $listing
+  set estimate [lindex [lsort [glob $out/closure_estimate*.spef]] 0]
+  exec python3 $::env(PROJECT_DIR)/scripts/spef_splice.py $::env(CLOSURE_SPEF) $estimate \
+    $out/closure_touched_nets.txt $out/closure_edited.spef >@ stdout
+  read_parasitics $out/closure_edited.spef
+} else {
+  estimate_parasitics -placement
+  read_parasitics $::env(CLOSURE_SPEF)
+}
+note "parasitics: [llength $moved_nets] nets of moved or added cells estimated, the rest from the base SPEF"
+slack_summary moved
+
 # Slew and capacitance, then setup by sizing and hold by delay buffers.
 # Rebuffering, gate cloning and buffer removal are left out: rebuffering
 # builds its trees from the incremental global routes, and on a routed

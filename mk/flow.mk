@@ -97,10 +97,16 @@ CLOSURE_HOLD_SWAP_MARGIN ?= 5
 CLOSURE_HOLD_SWAP_SETUP_MARGIN ?= 40
 # registers whose launch into an SRAM pin missed hold at FF in sign-off
 # (eco/closure.tcl): they and their clock path to the gate go to RVT. The
-# miss of release 1.0 was word[1] of skid entry 1; word[9] of the same entry
-# takes the same gate and clock buffers to RVT, and is what the 1.1 base was
-# built with.
-CLOSURE_HOLD_REGISTERS ?= u_intake.g_skid[1].word[9]
+# miss of release 1.0 was word[1] of skid entry 1, and releases 1.0 and 1.1
+# were built with word[9] of the same entry, which takes the same gate and
+# clock buffers to RVT. On the 4bc7eb1 layout that late gate put 48 of skid
+# entry 1's port registers over sign-off's port-skew limit at SS (66.8 ps
+# against 58.8 ps), and its port inputs within 2 ps of hold at FF, while its
+# SRAM paths had over 30 ps of hold. The list is empty now, and hold at the
+# SRAM pins is left to the repair before the route and the swaps after it,
+# with the moved and new cells' nets timed on estimates
+# (runs/crossing-mend.rst).
+CLOSURE_HOLD_REGISTERS ?=
 ORFS_CLOSURE = $(call ORFS_AT,$(CLOSURE_VARIANT))
 
 .PHONY: flow-closure flow-closure-final
@@ -109,7 +115,7 @@ flow-closure: flow-final
 
 $(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.spef $(PROJECT_DIR)/eco/closure.tcl \
 		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl \
-		$(PROJECT_DIR)/eco/hold_swaps.tcl $(PROJECT_DIR)/eco/load_routed.tcl
+		$(PROJECT_DIR)/eco/hold_swaps.tcl $(PROJECT_DIR)/eco/load_routed.tcl $(PROJECT_DIR)/scripts/spef_splice.py
 	mkdir -p $(CLOSURE_RESULTS)
 	rm -f $(CLOSURE_RESULTS)/5_route.odb
 	CLOSURE_RESULTS=$(CLOSURE_RESULTS) CLOSURE_REPORT=$(CLOSURE_RESULTS)/closure.txt \
