@@ -136,6 +136,38 @@ of dont_touch net``: ``repair_timing`` tried a pin swap on a new cell whose
 input net is held. ``eco/strict_reads.tcl`` now repairs with
 ``-skip_pin_swap``. That change has not been run on a routed base yet.
 
+Closure changes after the 4bc7eb1 sign-off
+------------------------------------------
+
+Two one-off sessions on the 4bc7eb1 databases (not committed, not part of
+the build) looked for the causes:
+
+- **The closure's own view is sign-off's.** The closure's routed database
+  (``closure/5_route.odb``), timed with its extraction (``after.spef``)
+  through ``eco/load_routed.tcl``, listed 10,020 endpoints with under 30 ps
+  of hold at the fast corner. Every endpoint under 30 ps in sign-off's FF
+  table (``timing/func/FF/sta.tsv``) was in that list, and no endpoint
+  differed by more than 0.7 ps. What the route leaves is therefore seen
+  before sign-off.
+- **The repair before the route timed stale wires.** The clock-leaf
+  centring moved ``clkbuf_3_7__f_u_missbuf.g_entry[8]...`` 47 um, onto the
+  far end of its driver's net, which also feeds the leaf above
+  ``entry_root[90]``. That net kept the base route's parasitics, and the
+  stage read +29.9 ps of hold at ``u_missbuf.entry_root[90]/SI`` before its
+  repair, which therefore left the link alone; after the route it was
+  -17.0 ps, and -9.1 ps in sign-off after the launch flop's swap. With the
+  62 nets of moved and added cells taken from the placement estimate and
+  spliced into a copy of the base SPEF (``scripts/spef_splice.py``, as the
+  late change's stage does), the same probe read +2.1 ps and the capture
+  clock 173.9 ps at the fast corner instead of 165.3 ps (sign-off: 204.3
+  ps). The estimate still reads that clock 30 ps early.
+
+``eco/closure.tcl`` now splices the estimates of those nets before its
+repair, and ``CLOSURE_HOLD_REGISTERS`` is empty, since the swap that it made
+caused the port-skew miss, and skid entry 1's SRAM paths had over 30 ps of
+hold on that layout. The slew miss at ``_73138_/A`` was in the closure's
+own view as well (one pin over after its route).
+
 Open
 ----
 
