@@ -41,26 +41,7 @@ set db [ord::get_db]
 set margin $::env(HOLD_SWAP_MARGIN)
 set setup_margin $::env(HOLD_SWAP_SETUP_MARGIN)
 
-# Pins and obstructions of a master, without the threshold implant layers
-proc drawn {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    set name [expr {$layer eq "NULL" ? "" : [$layer getName]}]
-    if {![string match *VT* $name]} {
-      lappend shapes [list OBS $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  return [lsort $shapes]
-}
+source $::env(PROJECT_DIR)/eco/drawn.tcl
 
 proc slower_master {master} {
   global db

@@ -94,6 +94,10 @@ CLOSURE_VT_HOLD_MARGIN ?= 40
 # corner) go to the next slower flavour where it is drawn alike, unless they
 # have less setup slack than the second figure (eco/hold_swaps.tcl)
 CLOSURE_HOLD_SWAP_MARGIN ?= 5
+# then the threshold swaps of the stage run again on the routed wires, with
+# its margins (eco/loop_swaps.tcl), for the ordering-loop reserve, which
+# the route of the 361f04d layout took from +65.0 to +45.2 ps
+CLOSURE_LOOP_SWAP_PASSES ?= 3
 CLOSURE_HOLD_SWAP_SETUP_MARGIN ?= 40
 # registers whose launch into an SRAM pin missed hold at FF in sign-off
 # (eco/closure.tcl): they and their clock path to the gate go to RVT. The
@@ -115,7 +119,8 @@ flow-closure: flow-final
 
 $(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.spef $(PROJECT_DIR)/eco/closure.tcl \
 		$(PROJECT_DIR)/eco/route_changed.tcl $(PROJECT_DIR)/eco/port_repeaters.tcl $(PROJECT_DIR)/eco/vt_guard.tcl \
-		$(PROJECT_DIR)/eco/hold_swaps.tcl $(PROJECT_DIR)/eco/load_routed.tcl $(PROJECT_DIR)/scripts/spef_splice.py
+		$(PROJECT_DIR)/eco/hold_swaps.tcl $(PROJECT_DIR)/eco/load_routed.tcl $(PROJECT_DIR)/scripts/spef_splice.py \
+		$(PROJECT_DIR)/eco/loop_swaps.tcl $(PROJECT_DIR)/eco/drawn.tcl
 	mkdir -p $(CLOSURE_RESULTS)
 	rm -f $(CLOSURE_RESULTS)/5_route.odb
 	CLOSURE_RESULTS=$(CLOSURE_RESULTS) CLOSURE_REPORT=$(CLOSURE_RESULTS)/closure.txt \
@@ -133,6 +138,12 @@ $(CLOSURE_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_fi
 	HOLD_SWAP_SETUP_MARGIN=$(CLOSURE_HOLD_SWAP_SETUP_MARGIN) HOLD_SWAP_REPORT=$(CLOSURE_RESULTS)/closure.txt \
 	  $(ORFS_CLOSURE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/hold_swaps.tcl RUN_LOG_NAME_STEM=5_5_hold_swaps
 	grep -q "^hold swaps: after: setup violations" $(CLOSURE_RESULTS)/closure.txt || \
+	  { rm -f $(CLOSURE_RESULTS)/5_route.odb; exit 1; }
+	LOOP_SWAP_SPEF=$(CLOSURE_RESULTS)/after.spef LOOP_SWAP_MARGIN=$(CLOSURE_VT_MARGIN) \
+	LOOP_SWAP_HOLD_MARGIN=$(CLOSURE_VT_HOLD_MARGIN) LOOP_SWAP_PASSES=$(CLOSURE_LOOP_SWAP_PASSES) \
+	LOOP_SWAP_REPORT=$(CLOSURE_RESULTS)/closure.txt \
+	  $(ORFS_CLOSURE) run RUN_SCRIPT=$(PROJECT_DIR)/eco/loop_swaps.tcl RUN_LOG_NAME_STEM=5_6_loop_swaps
+	grep -q "^loop swaps: after: setup violations" $(CLOSURE_RESULTS)/closure.txt || \
 	  { rm -f $(CLOSURE_RESULTS)/5_route.odb; exit 1; }
 
 flow-closure-final: flow-closure
