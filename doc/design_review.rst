@@ -153,11 +153,16 @@ Findings
      - medium
      - Paths through the ORD decision keep 60 ps of setup slack at SS in the
        base revision.
-     - met: +68.8 ps at SS through the ORD decision on the base
-       revision's final database of release 1.0 (``scripts/report_timing.tcl``
-       with ``closure/6_final.spef``, ``runs/release-1.0.rst``), after the
-       closure stage swapped 84 cells on paths under 65 ps to a faster
-       threshold flavour before its route. Earlier figures: +67.3 ps on the
+     - met: +75.3 ps at SS through the ORD decision on the release 1.1
+       base laid out from ``361f04d`` (``scripts/report_timing.tcl`` with
+       ``closure/6_final.spef``, ``runs/crossing-mend.rst``). Its closure
+       swapped 69 cells before its route (+65.0 ps in the stage's view), the
+       route left +45.2 ps, and the post-route swaps of
+       ``eco/loop_swaps.tcl`` (147 cells to a faster flavour drawn alike)
+       gave +75.3 ps. Release 1.0: +68.8 ps on the base revision's final
+       database (``runs/release-1.0.rst``), after the closure stage swapped
+       84 cells on paths under 65 ps to a faster threshold flavour before
+       its route. Earlier figures: +67.3 ps on the
        build of ``runs/closure-vt.rst`` (73 swaps); +110.9 ps after placement
        and +86.1 ps after the clock tree (``runs/full-first.rst``); +45.7 ps
        and +34.4 ps on the first two routed passes

@@ -168,12 +168,87 @@ caused the port-skew miss, and skid entry 1's SRAM paths had over 30 ps of
 hold on that layout. The slew miss at ``_73138_/A`` was in the closure's
 own view as well (one pin over after its route).
 
-Open
-----
+Layout of 361f04d
+-----------------
 
-The layout of ``361f04d`` reached the clock tree at +15.7 ps of setup and
-+8.9 ps of hold (the flow's figures) and 553 mm of global route. Its
-detailed route was stopped in the second iteration, unfinished, and is to
-be run again. Its hold and slew misses need a routed fix, and the skid
-register's clock needs another hold fix or a closure margin, before both
-levels can be signed off again.
+The block was laid out from ``361f04d`` in a checkout of its own: the flow
+to ``4_cts`` and the global route with the committed flow of that commit,
+then the detailed route (52.5 minutes, 12 threads, peak 24.9 GB, 0
+violations) and the closure with ``eco/closure.tcl`` as of ``c4daa67``
+(spliced parasitics, no RVT swap of a clock path) and ``eco/loop_swaps.tcl``
+of ``eb3abd1``. No RTL, constraint or flow file before the closure differs
+between those commits. The loop swaps ran by hand on a copy of the
+closure's routed database (``LOOP_SWAP_PASSES=3``, margins 65 and 40 ps,
+as ``make flow-closure`` sets them), which was then put in its place, and
+``make flow-closure-final`` made fill and GDS from it.
+
+=================  ===================  ============  =================================
+Stage              Setup WNS / TNS      Hold WNS      Notes
+=================  ===================  ============  =================================
+4_cts              +15.7 ps             +8.9 ps       flow's figures; start 52.3%
+5_1 grt            not timed            -             553 mm, no overflow
+6_final            -12.1 / -77.8 ps     -12.3 ps      closure's view, base SPEF
+moved cells        -12.1 / -77.8 ps     -13.2 ps      13 leaves centred, 11 port
+                                                      repeaters, 50 nets spliced;
+                                                      163 hold misses now seen
+before route       -                    -             488 cells added, 89 resized
+                                                      or moved; 69 swaps, loop +65.0
+closure route      +15.8 / 0 ps         -6.6 ps       every net again, 0 markers;
+                                                      0 slew pins over; loop +45.2
+hold swaps         +15.8 / 0 ps         +0.9 ps       16 launch flops to RVT
+loop swaps         +41.2 / 0 ps         +0.9 ps       147 cells in 3 passes; loop
+                                                      +75.3 ps
+=================  ===================  ============  =================================
+
+``repair_timing -sequence vt_swap`` on the routed database stopped with a
+segmentation fault in ``grt::GlobalRouter::addDirtyNet`` (from the swap's
+database callback), so ``eco/loop_swaps.tcl`` makes its swaps itself with
+``replace_cell``. Every cell on a path under 65 ps at SS moves to its next
+faster flavour where both are drawn alike (``eco/drawn.tcl``), and cells
+with less than 40 ps of hold slack at the fast corner and clock gates keep
+theirs.
+
+``scripts/report_timing.tcl`` on ``closure/6_final`` with its
+``6_final.spef``: ordering loop +75.3 ps at SS (S5's 60 ps met),
+``core_clk`` +41.2 ps, ``fabric_clk`` +128.3 ps at SS.
+
+Sign-off of 361f04d
+-------------------
+
+``make signoff-full SIGNOFF_FLAGS=--record SIGNOFF_CORES=6`` on
+``closure/6_final`` (26 minutes): **SIGNOFF PASS iommu: 28 passed**. Its
+figures are in ``runs/signoff.csv``.
+
+=============================  =================================================
+Item                           Result
+=============================  =================================================
+setup, functional mode         +41.2 ps SS, +168.9 ps TT, +216.0 ps FF
+setup, shift mode              +227.4 ps SS
+hold, both modes               +14.1 ps SS, +13.2 ps TT, +0.9 ps FF; the worst
+                               at FF is ``u_intake.g_skid[1].word[59]`` to
+                               ``u_window.u_subwin2.u_macro/wd_in[59]``
+output setup                   +65.6 ps SS
+port-register skew             41.6 ps against 58.8 ps (``core_clk``, SS);
+                               6.8 ps against 62.5 ps (``fabric_clk``)
+clock slew                     36.4 ps at TT against 60 ps
+slew and capacitance           0 pins over; worst 0.295 ns at SS against 0.32
+power                          45.432 mW at TT on the workload (at most 50)
+static IR drop                 VDD 2.07%, VSS 1.61%
+drc, lvs, routing              pass; 258 rules, 0 shorts, 0 opens of 56,046
+                               nets
+placed cells                   55,426; utilization 54.3%
+rtl, equiv, gatesim            pass (36 of the rtl check's points rest on
+                               20,000 random cycles)
+mutants, coverage              96.7% and 100% (survivor ``fill_v[3]``, as on
+                               4bc7eb1); 100% lines and branches
+crossings                      pass, 7 of 7
+=============================  =================================================
+
+None of the four failures of the 4bc7eb1 sign-off recurs. The crossing is
+mended in the RTL. The closure's route left no slew pin over and 7 hold
+misses (-6.6 ps), which its hold swaps closed. The port-register skew is
+within the limit without the RVT swap of skid entry 1's clock path. Which
+share of this comes from the spliced parasitics and which from the new
+layout was not measured. Hold at FF is thin (+0.9 ps, at an SRAM data
+pin).
+

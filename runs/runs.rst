@@ -89,6 +89,10 @@ mend 4bc7eb1        closure      12       +47.8 / 0 ps         -            -9.1
                                                                                                             FAIL, 4 checks
 mend 361f04d        4_cts        12       +15.7 / 0 ps         -            +8.9 ps       n/a       n/a     52.3% start
 mend 361f04d        5_1 grt      12       not timed            -            -             0         n/a     553 mm of wire
+mend 361f04d        6_final      12       -12.1 / -78 ps       -            -12.3 ps FF   0         0       closure's view
+mend 361f04d        closure      12       +41.2 / 0 ps         -            +0.9 ps FF    0         0       45.432 mW; loop
+                                                                                                            +75.3 ps; sign-off
+                                                                                                            PASS, 28 checks
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from

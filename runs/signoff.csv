@@ -1,19 +1,19 @@
 name,figure,value
 iommu,bench_hit_latency_cycles,5
 iommu,bench_hit_translations_per_cycle,1
-iommu,cell_area_um2,7599.01
+iommu,cell_area_um2,7725.14
 iommu,core_area_um2,33922
 iommu,die_area_um2,36264.9
-iommu,excepted_endpoints,12824
+iommu,excepted_endpoints,12148
 iommu,exceptions,20
-iommu,hold_slack_ns,0.001124
+iommu,hold_slack_ns,0.000903
 iommu,max_delays_ns,1.176
 iommu,period_ns,1.176
-iommu,power_mw,65.6738
-iommu,setup_slack_ns,0.049999
-iommu,synth_cells,49965
-iommu,timed_endpoints,37844
-iommu,wire_length_um,418437
+iommu,power_mw,45.4325
+iommu,setup_slack_ns,0.041156
+iommu,synth_cells,50773
+iommu,timed_endpoints,37924
+iommu,wire_length_um,445727
 iommu_eco,bench_hit_latency_cycles,5
 iommu_eco,bench_hit_translations_per_cycle,1
 iommu_eco,cell_area_um2,7607.3

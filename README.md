@@ -13,52 +13,54 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 
 ## Targets and results
 
-Release 1.0.1 is the signed-off release; release 1.1, which brings the
-power to the new target of 50 mW, is in progress (see Status). Figures come
-from release 1.0.1: one `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit `d0e66fe` rebuilt both levels from synthesis to
-GDS and signed each off (`runs/release-1.0.1.rst`, 4 h 19 min). The base
-revision `closure/6_final` is the RTL frozen at `eb8e5d2` through the flow,
-the closure stage (`eco/closure.tcl`) on the routed database, routed again
-to no marker, its post-route hold swaps (`eco/hold_swaps.tcl`), fill and
-GDS. Its whole `signoff run signoff/iommu.toml --release` in both modes at
-SS, TT and FF gave **SIGNOFF PASS**, 29 checks passed, and the project's own
-checks passed on it. The netlist and DEF are those of release 1.0.
+Release 1.0.1 is the last released revision pair. Release 1.1 brings the
+power to the new target of 50 mW and mends the walk crossing; its base
+revision is signed off and its late change and release run are open (see
+Status). The figures below come from the 1.1 base: the RTL frozen at
+`361f04d` laid out in a checkout of the repository (flow to the global
+route from `361f04d`, detailed route, the closure stage `eco/closure.tcl`
+of `c4daa67` and the post-route hold and loop swaps `eco/hold_swaps.tcl`
+and `eco/loop_swaps.tcl` of `eb3abd1`, fill and GDS), then `signoff run
+signoff/iommu.toml --record` in both modes at SS, TT and FF: **SIGNOFF
+PASS**, 28 checks passed, and the project's own checks passed, 10 of 10
+(`runs/crossing-mend.rst`). It is not yet a clean-clone rebuild.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1,176 ps, setup met with 5% OCV | +50.0 ps (func), +268.7 ps (shift) | sign-off: slack |
-| Fabric clock at SS | 1,250 ps | +67.2 ps | report_timing, closure/6_final |
-| Hold | met at SS, TT and FF | +14.7, +12.1 and +1.1 ps, both modes | sign-off: slack |
-| Clock pulse width | met | +511.8 ps at SS | sign-off: slack |
-| Output budget | met | +82.8 ps at SS | sign-off: slack |
-| Ordering loop reserve (S5) | 60 ps at SS | +68.8 ps | report_timing, closure/6_final |
-| Slew and capacitance | Liberty's limits | 0 pins over; worst slew 0.283 ns against 0.32 ns | sign-off: electrical |
-| Clock slew | 60 ps at TT | 47.6 ps | sign-off: clocks |
-| Port-register skew | 58.8 ps | 37.2 ps at SS | sign-off: clocks |
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +41.2 ps (func), +227.4 ps (shift) | sign-off: slack |
+| Fabric clock at SS | 1,250 ps | +128.3 ps | report_timing, closure/6_final |
+| Hold | met at SS, TT and FF | +14.1, +13.2 and +0.9 ps, both modes | sign-off: slack |
+| Output budget | met | +65.6 ps at SS | sign-off: slack |
+| Ordering loop reserve (S5) | 60 ps at SS | +75.3 ps | report_timing, closure/6_final |
+| Slew and capacitance | Liberty's limits | 0 pins over; worst slew 0.295 ns against 0.32 ns | sign-off: electrical |
+| Clock slew | 60 ps at TT | 36.4 ps | sign-off: clocks |
+| Port-register skew | 58.8 ps | 41.6 ps at SS | sign-off: clocks |
 | Hit throughput | 1 translation per cycle | 1.000 | bench run `workload` |
 | Hit latency | at most 6 cycles | 5 | bench run `workload` |
-| Placed cells | about 48,000 | 53,828 (+12.1%) | check-cells |
+| Placed cells | about 48,000 | 55,426 (+15.5%) | check-cells |
 | SRAM macros | 12 | 12 | check-final-floorplan |
-| SLVT share | at most 25% | 15.3% | check-cells |
-| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 53.9% final | check-floorplan, check-final-floorplan |
+| SLVT share | at most 25% | 17.6% | check-cells |
+| Outline | 2:1, long side east-west, 52% at start | die 269.313 x 134.657 um (36,265 um2), 2.000:1; 52.3% at start, 54.3% final | check-floorplan, check-final-floorplan |
 | Signal layers | M1 to M7, grid on M8 and M9 | signals on M7 and below | check-routing |
 | Routing | no open or short | pass: 0 opens, 0 shorts, 0 rule violations | sign-off: routing |
 | LVS | clean | pass | sign-off: lvs |
 | DRC | clean | pass (258 rules) | sign-off: drc |
-| Static IR drop | within 3% per rail | VDD 2.51%, VSS 2.13% at the 24 bump pads | sign-off: ir |
-| Power | at most 50 mW at TT on the workload (release 1.1) | 65.67 mW: not met by 1.0.1, see Status | sign-off: power |
-| RTL match | netlist equals RTL | pass, 7 of 7 (36 of 28,117 points by 20,000 random cycles) | sign-off: rtl |
+| Static IR drop | within 3% per rail | VDD 2.07%, VSS 1.61% | sign-off: ir |
+| Power | at most 50 mW at TT on the workload | 45.432 mW | sign-off: power |
+| RTL match | netlist equals RTL | pass, 7 of 7 (36 points by 20,000 random cycles) | sign-off: rtl |
 | Equivalence, gate-level simulation | pass | pass 6 of 6, 22 of 22 | sign-off |
-| Scan | chains by domain, at most about 500 flops | 24 chains, 8,842 flops, shift passes on the final netlist | scan-shift |
+| Crossings | synchronized, reset by its own domain | pass, 7 of 7 | sign-off: crossings |
+| Scan | chains by domain, at most about 500 flops | 24 chains, 8,856 flops, shift passes on the final netlist | scan-shift |
 | Reset | control outputs known after reset | passes | fourstate |
-| Mutants | 85% and 70% | 100% and 100% (30 and 20 caught) | sign-off |
+| Mutants | 85% and 70% | 96.7% and 100% (29 of 30, 20 of 20; survivor `fill_v[3]`) | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 
-The late change (`iommu_eco`, strictly ordered reads) was built by `make
-flow-eco` on that database in the same `make signoff` and signed off the
-same way: `signoff run signoff/iommu_eco.toml --release` ended **SIGNOFF
-PASS**, 30 checks passed, and its own checks passed (`runs/release-1.0.1.rst`).
+The late change (`iommu_eco`, strictly ordered reads) of release 1.1 is
+being built on that base. The table below is still release 1.0.1's: `make
+flow-eco` on 1.0.1's base in the same `make signoff` from a clean clone of
+`d0e66fe`, and `signoff run signoff/iommu_eco.toml --release` ended
+**SIGNOFF PASS**, 30 checks passed, its own checks passing
+(`runs/release-1.0.1.rst`).
 
 | Target (iommu_eco) | Specification | Measured | Source |
 |---|---|---|---|
@@ -103,15 +105,19 @@ from the mended RTL.
   reset pin reached a FIFO flop, mended in `361f04d`), hold by 9.1 ps at FF
   on three scan links, one slew pin (0.361 ns against 0.32 ns) and
   port-register skew (66.8 ps against 58.8 ps) (`runs/crossing-mend.rst`).
-- Layout of `361f04d`: clock tree at +15.7 ps of setup and +8.9 ps of
-  hold (flow's figures), 52.3% starting utilization; sign-off's
-  `crossings` check passes on that database (7 of 7). Its detailed route
-  was stopped unfinished and is to be run again.
-- Open: the routed layout of `361f04d` and its closure, a routed hold
-  and slew fix, the skid entry's late clock after the closure's hold fix,
-  the late change on the new base (`eco/strict_reads.tcl` now skips pin
-  swaps, untested on a routed base), both sign-offs, the release run, its
-  views and release note.
+- Layout of `361f04d`: routed clean and closed, and signed off: **SIGNOFF
+  PASS**, 28 checks passed, 45.432 mW, setup +41.2 ps, hold +0.9 ps at FF
+  (table above). Two closure changes made it so. The closure now times the
+  nets of the cells that it moves or adds on placement estimates spliced
+  into the base SPEF, since the base's wires had hidden a 47 ps hold loss
+  at a scan link of the 4bc7eb1 layout. The RVT swap of skid entry 1's
+  clock path, which caused the port-skew miss, is gone. A post-route stage
+  (`eco/loop_swaps.tcl`) swaps cells on paths under 65 ps to a faster
+  flavour drawn alike, which brought the ordering loop from +45.2 to
+  +75.3 ps after the route (`runs/crossing-mend.rst`).
+- Open: the late change on the new base and its sign-off, the release run
+  from a clean clone (`make signoff SIGNOFF_FLAGS=--release`), its views,
+  hand-off and release note.
 - The power measured before the mend: **44.06 mW** at TT on the workload
   by sign-off's power check of the base built from `8cdb6d8`, against
   65.67 mW for 1.0.1 (`runs/power-recovery.rst`).
@@ -137,7 +143,7 @@ The figures and the state of 1.0.1 (commit `d0e66fe`):
 |---|---|---|---|
 | 1.0 | `05edbf0` (flow), RTL `eb8e5d2` | signed off, both levels | a clean clone's `make signoff`, with the closure stage of `05edbf0` (steps in `runs/release-1.0.rst`); the same databases as `d0e66fe` gives |
 | 1.0.1 | `d0e66fe`, RTL `eb8e5d2` | signed off, both levels, same databases as 1.0 | `git checkout d0e66fe && make signoff SIGNOFF_FLAGS=--release` (`runs/release-1.0.1.rst`) |
-| 1.1 | RTL `361f04d` | in progress: to be laid out again after the crossing mend | `make signoff SIGNOFF_FLAGS=--release` once released |
+| 1.1 | RTL `361f04d`, flow `eb3abd1` | in progress: base signed off (not a clean clone), late change open | `make signoff SIGNOFF_FLAGS=--release` once released |
 
 Changes of release 1.0.1 (`doc/release.rst`):
 
@@ -188,7 +194,7 @@ the project builds. The Murphi models need the `rumur` package.
 | `make bench` | the testbench's runs against the reference model, without `signoff` |
 | `make model` | the two Murphi models of the ordering and replay rules (outside CI) |
 | `make flow-final` | synthesis, floorplan, placement, scan stitching, clock tree, routing, fill and GDS under `build/flow` |
-| `make flow-closure` | the closure ECO on the routed database (`eco/closure.tcl`) and its post-route hold swaps (`eco/hold_swaps.tcl`), a variant of its own; `flow-closure-final` adds fill and GDS and gives the base revision |
+| `make flow-closure` | the closure ECO on the routed database (`eco/closure.tcl`) and its post-route hold and ordering-loop threshold swaps (`eco/hold_swaps.tcl`, `eco/loop_swaps.tcl`), a variant of its own; `flow-closure-final` adds fill and GDS and gives the base revision |
 | `make flow-eco` | the late change (`iommu_eco`) as a script on the base revision's final database, with fill and GDS; `make eco-targets` checks its frozen targets |
 | `make flow-routed-image`, `flow-congestion-image` | the routed picture and the global router's congestion map |
 
