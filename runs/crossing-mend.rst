@@ -252,3 +252,58 @@ share of this comes from the spliced parasitics and which from the new
 layout was not measured. Hold at FF is thin (+0.9 ps, at an SRAM data
 pin).
 
+The late change on the 361f04d base
+-----------------------------------
+
+``make flow-eco FLOW_CORES=14`` on ``closure/6_final`` (the first attempt,
+at 8 threads beside the base's sign-off run, was stopped by the kernel's
+out-of-memory killer in its detailed route). The patch
+(``eco_patch.txt``): 3 points, 27 new cells and 2 registers, 0 cells
+removed, so the ``[frozen] except`` list of the two new flops matches. The
+stage resized 3 new cells (-10.6 to +41.2 ps before the route), swapped no
+start cell, and routed every net again from the guides to 0 markers
+(about 55 minutes, ``eco/strict_reads.tcl`` with ``-skip_pin_swap``, which
+the ODB-0372 stop on 4bc7eb1 asked for).
+
+``make signoff-full-eco SIGNOFF_FLAGS=--record SIGNOFF_CORES=6``:
+**SIGNOFF PASS iommu_eco: 29 passed**. A first run at 12 jobs ended
+SIGNOFF FAIL with its ``rtl`` check in error: its Yosys was killed by the
+out-of-memory killer (``yosys exited with -9``), and every other check
+passed; the whole run was repeated at 6 jobs, alone on the machine.
+
+=============================  =================================================
+Item                           Result
+=============================  =================================================
+setup, functional mode         +41.3 ps SS (``u_tlb.sel_op[155]`` to a miss
+                               buffer entry's clock gate)
+setup, shift mode              +235.2 ps SS
+hold, both modes               +15.8 ps SS, +13.4 ps TT, +1.2 ps FF (the
+                               base's SRAM pin path)
+output setup                   +61.3 ps SS
+port-register skew             42.4 ps against 58.8 ps (``core_clk``, SS)
+clock slew                     36.0 ps at TT
+slew and capacitance           0 pins over; worst 0.289 ns at SS
+frozen                         ports, pins, pin order, outline, placement and
+                               clock tree kept (the two new clock sinks
+                               listed)
+power                          45.438 mW
+static IR drop                 VDD 2.08%, VSS 1.61%
+drc, lvs, routing              pass; 0 opens of 56,075 nets
+rtl, equiv                     pass (36 of the rtl check's points rest on
+                               20,000 random cycles)
+mutants, coverage              96.7% and 100%; 100% lines (724) and branches
+                               (299)
+=============================  =================================================
+
+``scripts/report_timing.tcl`` on ``eco/6_final`` with its SPEF: ordering
+loop +41.3 ps at SS, so the change took 34.0 ps of the base's +75.3 ps.
+
+The late change's own checks (``make signoff-own-eco``) passed 7 of 7:
+base netlist unchanged against ``361f04d`` (52,895 cells) with its
+self-test, ECO targets (29 cells added, 0 moved, 0 swapped, 0 removed,
+0.05% of the start's 60,371; scan shift through 24 chains, 8,858 flops)
+with its self-test, four-state reset, cells (55,455 placed, SLVT 17.6%)
+and routing layers.
+
+Both levels are signed off on databases built in a checkout, not yet by
+the release's ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone.

@@ -93,6 +93,9 @@ mend 361f04d        6_final      12       -12.1 / -78 ps       -            -12.
 mend 361f04d        closure      12       +41.2 / 0 ps         -            +0.9 ps FF    0         0       45.432 mW; loop
                                                                                                             +75.3 ps; sign-off
                                                                                                             PASS, 28 checks
+mend 361f04d        eco          14       +41.3 / 0 ps         -            +1.2 ps FF    0         0       late change; loop
+                                                                                                            +41.3 ps; sign-off
+                                                                                                            PASS, 29 checks
 ==================  ===========  =======  ===================  ===========  ============  ========  ======  ==================
 
 All timing is at SS in the functional mode with placement parasitics, from

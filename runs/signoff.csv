@@ -16,16 +16,16 @@ iommu,timed_endpoints,37924
 iommu,wire_length_um,445727
 iommu_eco,bench_hit_latency_cycles,5
 iommu_eco,bench_hit_translations_per_cycle,1
-iommu_eco,cell_area_um2,7607.3
+iommu_eco,cell_area_um2,7728.16
 iommu_eco,core_area_um2,33922
 iommu_eco,die_area_um2,36264.9
-iommu_eco,excepted_endpoints,12824
+iommu_eco,excepted_endpoints,12148
 iommu_eco,exceptions,20
-iommu_eco,hold_slack_ns,0.001301
+iommu_eco,hold_slack_ns,0.00119
 iommu_eco,max_delays_ns,1.176
 iommu_eco,period_ns,1.176
-iommu_eco,power_mw,65.6838
-iommu_eco,setup_slack_ns,0.04199
-iommu_eco,synth_cells,51536
-iommu_eco,timed_endpoints,37852
-iommu_eco,wire_length_um,419990
+iommu_eco,power_mw,45.4379
+iommu_eco,setup_slack_ns,0.041308
+iommu_eco,synth_cells,50213
+iommu_eco,timed_endpoints,37932
+iommu_eco,wire_length_um,446375

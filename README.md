@@ -14,9 +14,9 @@ domain. The block is one flat level, `iommu`, in ASAP7 at 850 MHz (SS, 0.63 V,
 ## Targets and results
 
 Release 1.0.1 is the last released revision pair. Release 1.1 brings the
-power to the new target of 50 mW and mends the walk crossing; its base
-revision is signed off and its late change and release run are open (see
-Status). The figures below come from the 1.1 base: the RTL frozen at
+power to the new target of 50 mW and mends the walk crossing; both of its
+revisions are signed off, and its release run from a clean clone is open
+(see Status). The figures below come from the 1.1 base: the RTL frozen at
 `361f04d` laid out in a checkout of the repository (flow to the global
 route from `361f04d`, detailed route, the closure stage `eco/closure.tcl`
 of `c4daa67` and the post-route hold and loop swaps `eco/hold_swaps.tcl`
@@ -55,25 +55,25 @@ PASS**, 28 checks passed, and the project's own checks passed, 10 of 10
 | Mutants | 85% and 70% | 96.7% and 100% (29 of 30, 20 of 20; survivor `fill_v[3]`) | sign-off |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 
-The late change (`iommu_eco`, strictly ordered reads) of release 1.1 is
-being built on that base. The table below is still release 1.0.1's: `make
-flow-eco` on 1.0.1's base in the same `make signoff` from a clean clone of
-`d0e66fe`, and `signoff run signoff/iommu_eco.toml --release` ended
-**SIGNOFF PASS**, 30 checks passed, its own checks passing
-(`runs/release-1.0.1.rst`).
+The late change (`iommu_eco`, strictly ordered reads) of release 1.1 was
+built by `make flow-eco` on that base's final database and signed off the
+same way: `signoff run signoff/iommu_eco.toml --record` ended **SIGNOFF
+PASS**, 29 checks passed, and its own checks passed, 7 of 7
+(`runs/crossing-mend.rst`).
 
 | Target (iommu_eco) | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1,176 ps, setup met with 5% OCV | +42.0 ps (func), +173.5 ps (shift) | sign-off: slack |
-| Hold | met at SS, TT and FF | +12.0, +9.4 and +1.3 ps, both modes | sign-off: slack |
-| Ordering loop at SS | met | +42.0 ps (the change took 26.8 ps of the base's reserve) | report_timing, eco/6_final |
-| Frozen against the base | ports, pins, outline, placement, clock tree | all kept; 103 cells added, 20 removed, 1 swapped, 0 moved | sign-off: frozen |
-| Cells added, moved or swapped | at most 1% of the base's | 104 (0.18%) | eco-targets |
-| Scan | chains still shift | 24 chains, 8,844 flops | eco-targets |
+| Core clock at SS | 1,176 ps, setup met with 5% OCV | +41.3 ps (func), +235.2 ps (shift) | sign-off: slack |
+| Hold | met at SS, TT and FF | +15.8, +13.4 and +1.2 ps, both modes | sign-off: slack |
+| Ordering loop at SS | met | +41.3 ps (the change took 34.0 ps of the base's reserve) | report_timing, eco/6_final |
+| Frozen against the base | ports, pins, outline, placement, clock tree | all kept; 27 cells and 2 registers added, 0 removed | sign-off: frozen |
+| Cells added, moved or swapped | at most 1% of the base's | 29 (0.05%) | eco-targets |
+| Scan | chains still shift | 24 chains, 8,858 flops | eco-targets |
 | Routing, DRC, LVS | clean | pass | sign-off |
-| Static IR drop | within 3% per rail | VDD 2.51%, VSS 2.13% | sign-off: ir |
+| Static IR drop | within 3% per rail | VDD 2.08%, VSS 1.61% | sign-off: ir |
+| Power | at most 50 mW at TT on the workload | 45.438 mW | sign-off: power |
 | RTL match, equivalence | pass | 7 of 7, 6 of 6 | sign-off |
-| Mutants, coverage | 85% and 70%; 90% | 100% and 100%; 100% and 100% | sign-off |
+| Mutants, coverage | 85% and 70%; 90% | 96.7% and 100%; 100% and 100% | sign-off |
 
 ## Status
 
@@ -115,15 +115,17 @@ from the mended RTL.
   (`eco/loop_swaps.tcl`) swaps cells on paths under 65 ps to a faster
   flavour drawn alike, which brought the ordering loop from +45.2 to
   +75.3 ps after the route (`runs/crossing-mend.rst`).
-- Open: the late change on the new base and its sign-off, the release run
-  from a clean clone (`make signoff SIGNOFF_FLAGS=--release`), its views,
-  hand-off and release note.
+- The late change on that base: **SIGNOFF PASS**, 29 checks passed,
+  45.438 mW, setup +41.3 ps, hold +1.2 ps at FF (second table above).
+- Open: the release run from a clean clone (`make signoff
+  SIGNOFF_FLAGS=--release`), which rebuilds both levels and applies the
+  release bars; the views of this build and the hand-off notes follow it.
 - The power measured before the mend: **44.06 mW** at TT on the workload
   by sign-off's power check of the base built from `8cdb6d8`, against
   65.67 mW for 1.0.1 (`runs/power-recovery.rst`).
 - CI (`.ci/run`, empty `HOME`) passed all 21 steps on a clean clone of
   `c3cb89c` in 2,375 s, `crossing-race` and its self-test among them.
-  Later commits change documents only.
+  Later commits change the closure stage, the records and the documents.
 
 The figures and the state of 1.0.1 (commit `d0e66fe`):
 
@@ -143,7 +145,7 @@ The figures and the state of 1.0.1 (commit `d0e66fe`):
 |---|---|---|---|
 | 1.0 | `05edbf0` (flow), RTL `eb8e5d2` | signed off, both levels | a clean clone's `make signoff`, with the closure stage of `05edbf0` (steps in `runs/release-1.0.rst`); the same databases as `d0e66fe` gives |
 | 1.0.1 | `d0e66fe`, RTL `eb8e5d2` | signed off, both levels, same databases as 1.0 | `git checkout d0e66fe && make signoff SIGNOFF_FLAGS=--release` (`runs/release-1.0.1.rst`) |
-| 1.1 | RTL `361f04d`, flow `eb3abd1` | in progress: base signed off (not a clean clone), late change open | `make signoff SIGNOFF_FLAGS=--release` once released |
+| 1.1 | RTL `361f04d`, flow `eb3abd1` | in progress: both levels signed off on a checkout's build, release run open | `make signoff SIGNOFF_FLAGS=--release` once released |
 
 Changes of release 1.0.1 (`doc/release.rst`):
 
