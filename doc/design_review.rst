@@ -131,12 +131,15 @@ Findings
      - The address FIFO's push, pop and clears come from registers alone,
        and the AR register loads only when empty. The data FIFO writes the
        next free word under a registered enable, takes the push in one flop
-       and shows it to the core half one edge later only while the reset pin
-       and the synchronized reset are high.
+       and shows it to the core half one edge later only while the
+       synchronized fabric reset is high (the raw pin there failed
+       sign-off's ``crossings`` check on the 4bc7eb1 layout).
      - ``make crossing-race`` (800 trials, each with one reset edge at which
        the word gates see the reset and the pointers do not): passes;
        ``make crossing-race-selftest`` shows both cases on the RTL before
-       the mend; runs ``core_reset`` and ``fabric_reset``
+       the mend; runs ``core_reset`` and ``fabric_reset``; sign-off's
+       ``crossings`` check passed (7 of 7) on both levels of the 361f04d
+       layout (``runs/crossing-mend.rst``)
    * - M1
      - A read waits in the fabric half's AR register with walk_arready low
        across a core reset and is accepted after the crossing restarts. Its
@@ -285,7 +288,10 @@ cases by their number in the model.
        rule 1's reduction (``runs/eco-route.rst``); with the term kept as a
        net of its own it is OR-ed in beside it and setup at SS is +35.0 ps
        in sign-off (``runs/eco-route-2.rst``), and +42.0 ps on the release
-       base, SIGNOFF PASS (``runs/release-1.0.rst``); run ``workload`` on
+       base, SIGNOFF PASS (``runs/release-1.0.rst``); on the 1.1 base from
+       ``361f04d`` the loop keeps +41.3 ps at SS, 34.0 ps less than the
+       base's +75.3 ps, and setup is +41.3 ps in sign-off, SIGNOFF PASS
+       (``runs/crossing-mend.rst``); run ``workload`` on
        ``iommu_eco`` gives 1.000 hits per cycle and a hit latency of 5
        cycles
 

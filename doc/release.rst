@@ -20,11 +20,22 @@ unchanged. It is not released yet:
   and the walk master issues at most one read every second cycle.
 - The flow places each SRAM's gate at its clock pin, sized to ICGx5, and
   the closure stage reads the flow SDC after the routed parasitics.
+- The closure stage times the nets of the cells that it moves or adds on
+  placement estimates spliced into the base SPEF, no longer moves skid
+  entry 1's clock path to RVT, and after its route swaps cells on paths
+  under 65 ps to the next faster flavour drawn alike
+  (``eco/loop_swaps.tcl``).
+- Both levels laid out from ``361f04d`` in a checkout of the repository
+  are signed off: ``iommu`` **SIGNOFF PASS**, 28 checks passed, 45.432 mW,
+  setup +41.2 ps, hold +0.9 ps at FF; ``iommu_eco`` **SIGNOFF PASS**, 29
+  checks passed, 45.438 mW, setup +41.3 ps, hold +1.2 ps at FF. The own
+  checks of both passed (``runs/crossing-mend.rst``).
 - The base built from ``8cdb6d8``, before the mend, measured 44.06 mW in
   sign-off's power check.
 
-Open: the layout and sign-off of both levels from ``361f04d``, the release
-run, the views and this note's final form (``runs/crossing-mend.rst``).
+Open: the release run from a clean clone (``make signoff
+SIGNOFF_FLAGS=--release``), which applies the release bars, and the views
+and hand-off notes from that build.
 
 Release 1.0.1
 -------------
