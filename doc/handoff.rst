@@ -46,10 +46,10 @@ Command                           Result
 ``make flow-final``               the base to GDS, from synthesis (about 1 h 20 min on 14
                                   threads, most of it in the detailed router, 26 GB)
 ``make flow-closure-final``       the closure ECO on the routed base, routed again, its
-                                  post-route hold swaps, fill and GDS: the base revision
-                                  (about 45 minutes more)
+                                  post-route hold and ordering-loop swaps, fill and GDS:
+                                  the base revision (about 1 hour more)
 ``make flow-eco``                 the late change on the base revision's final database
-                                  (about 50 minutes)
+                                  (about 1 hour on 14 threads)
 ``make views``                    both revisions' views, building what is missing first
 ``make signoff``                  both levels from a clean checkout to GDS: the base with
                                   its whole sign-off run and own checks, then the late
@@ -113,6 +113,18 @@ Figures and open items
 
 The figures of the last runs and every open item with its reason stand in
 the README's table and, while any is open, in ``signoff/pending``.
+
+Release 1.1 (RTL ``361f04d``, flow ``eb3abd1``) is not released yet. Both
+of its levels were laid out in a checkout of the repository and signed
+off there with ``signoff run --record``: ``iommu`` **SIGNOFF PASS**, 28
+checks passed (setup +41.2 ps at SS, hold +0.9 ps at FF on the SRAM pin
+``u_window.u_subwin2.u_macro/wd_in[59]``, ordering loop +75.3 ps, 45.432
+mW), and ``iommu_eco`` **SIGNOFF PASS**, 29 checks passed (setup +41.3 ps,
+hold +1.2 ps at FF, loop +41.3 ps, 45.438 mW, 27 cells and 2 registers
+added, none removed), with the own checks of both passing
+(``runs/crossing-mend.rst``). The release run from a clean clone, which
+applies the release bars, has not been run, so the databases that chip
+integration receives are still release 1.0.1's, below.
 
 Release 1.0.1 rebuilt both databases below with one ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of ``d0e66fe``: SIGNOFF PASS
