@@ -307,3 +307,24 @@ and routing layers.
 
 Both levels are signed off on databases built in a checkout, not yet by
 the release's ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone.
+
+Views of the 361f04d build
+--------------------------
+
+``make views`` wrote both revisions' views from these databases
+(``build/views``, ``build/views/eco``), and ``make views-timing`` timed the
+base's views alone in OpenSTA:
+
+===========  ============  ============
+View         Setup         Hold
+===========  ============  ============
+func, slow   +41.2 ps      +14.1 ps
+func, fast   +199.0 ps     +0.9 ps
+shift, slow  +179.3 ps     +22.5 ps
+shift, fast  +281.9 ps     +8.7 ps
+===========  ============  ============
+
+The functional figures equal sign-off's at SS and FF. Shift-mode hold reads
+more there than in sign-off, as in release 1.0.1 (sign-off's copy of the
+ICG Liberty drops a ``when`` condition). The late change's views were
+written but not timed alone.
