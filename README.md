@@ -124,8 +124,8 @@ from the mended RTL.
   by sign-off's power check of the base built from `8cdb6d8`, against
   65.67 mW for 1.0.1 (`runs/power-recovery.rst`).
 - CI (`.ci/run`, empty `HOME`) passed all 21 steps on a clean clone of
-  `c3cb89c` in 2,375 s, `crossing-race` and its self-test among them.
-  Later commits change the closure stage, the records and the documents.
+  `0f3ec56` in 2,492 s, `crossing-race` and its self-test among them.
+  Later commits change documents and records only.
 
 The figures and the state of 1.0.1 (commit `d0e66fe`):
 
